@@ -28,7 +28,7 @@ cases-check:
 
 # Testbench on the RTL
 bench:
-	signoff run signoff/cgra_tile.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/cgra_tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 mutants:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants

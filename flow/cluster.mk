@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 # Global placement's result depends on the thread count, so the count is fixed
-# here rather than taken from the machine or the environment.
+# here rather than taken from the machine or the environment. signoff takes it
+# too, since it would otherwise use every core.
 FLOW_THREADS := 6
 CELLS_DIR = build/cells
 CLUSTER_WORK = build/flow/cgra_cluster
@@ -68,7 +69,7 @@ cluster-audit: $(CELLS_DIR)/approved.txt
 	python3 scripts/audit_cells.py $(CLUSTER_RESULTS)/1_2_yosys.v $(addprefix --macro ,$(CLUSTER_MACROS))
 
 cluster-early:
-	signoff run signoff/cgra_cluster.toml --early $(CLUSTER_PLACED_ODB) --out build/signoff_early/cgra_cluster
+	signoff run signoff/cgra_cluster.toml --early $(CLUSTER_PLACED_ODB) -j $(FLOW_THREADS) --out build/signoff_early/cgra_cluster
 
 # Placement picture, cells coloured by module
 empty :=

@@ -74,7 +74,7 @@ tile-audit: $(CELLS_DIR)/approved.txt
 
 tile-early:
 	signoff run signoff/cgra_tile.toml --early $(if $(wildcard $(TILE_PLACED_ODB)),$(TILE_PLACED_ODB),$(TILE_EARLY_INPUT)) \
-	  --out build/signoff_early/cgra_tile
+	  -j $(FLOW_THREADS) --out build/signoff_early/cgra_tile
 
 # Layout picture of the placed tile
 TILE_OBJECTS = $(TILE_WORK)/objects/asap7/cgra_tile/base
