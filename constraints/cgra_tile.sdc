@@ -27,6 +27,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is timed against clk here, and its paths into the APB chain have
   # no common edge with apb_clk at these periods. The shift mode times them.
   set_false_path -from [get_ports scan_en] -to [all_registers -clock apb_clk]
+  # Setup from the scan ports counts only in shift mode, at 10 ns, where the
+  # shift SDC times it. At the clk period the enable's tree inside each
+  # cluster alone takes about 525 ps of the cycle, and repair would chase
+  # about 470 ps that no mode has. Hold stays timed here for repair.
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 set_case_analysis 0 [get_ports test_mode]
 

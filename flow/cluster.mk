@@ -26,7 +26,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(shell cat $(CELLS_DIR)/dont_use.txt) *_ASAP7_75t_SL"
 
 .PHONY: cells cells-audit-test cluster-synth cluster-place cluster-check cluster-report cluster-early cluster-audit cluster-image \
-	cluster-ci cluster-clean
+	cluster-ci cluster-clean cluster-cts cluster-grt cluster-final cluster-views cluster-final-audit cluster-signoff
 
 # Approved list
 $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
@@ -82,6 +82,35 @@ cluster-image:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_png.py -rd layout=$(CLUSTER_RESULTS)/3_place.odb.def \
 	  -rd lefs=$(CLUSTER_IMAGE_LEFS) -rd png=$(CLUSTER_REPORTS)/3_place_modules.png \
 	  -rd groups=u_switch,g_cpe,g_mpe,u_seq,u_cfg
+
+# Clock tree, routing and GDS
+CLUSTER_FINAL_ODB = $(CLUSTER_RESULTS)/6_final.odb
+
+cluster-cts: cluster-place
+	$(CLUSTER_ORFS) cts
+
+cluster-grt: cluster-cts
+	$(CLUSTER_ORFS) grt
+
+cluster-final: cluster-grt
+	$(CLUSTER_ORFS) finish
+
+cluster-final-audit: $(CELLS_DIR)/approved.txt
+	python3 scripts/audit_cells.py $(CLUSTER_RESULTS)/6_final.v $(addprefix --macro ,$(CLUSTER_MACROS))
+
+# Views for the tile: the abstract, and Liberty for each corner in a session
+# of its own, since with several corners loaded every view gets the slow
+# clock to output.
+CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_RESULTS)/,cgra_cluster.lef cgra_cluster_slow.lib cgra_cluster_typ.lib cgra_cluster_fast.lib)
+cluster-views: $(CLUSTER_VIEW_FILES)
+$(CLUSTER_VIEW_FILES): $(CLUSTER_FINAL_ODB) flow/cgra_cluster/views.tcl
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(CLUSTER_ORFS) CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    run RUN_SCRIPT=$(CURDIR)/flow/cgra_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+cluster-signoff:
+	signoff run signoff/cgra_cluster.toml -j $(FLOW_THREADS) --out build/signoff/cgra_cluster
 
 # CI: the audit's self-test, the flow through placement with its checks, and early sign-off
 cluster-ci: cells-audit-test cluster-place cluster-audit cluster-early

@@ -6,6 +6,11 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM = asap7
 
+# Stages follow their inputs' content, not their dates (keep_dates.py).
+ifndef KEEP_DATES_DONE
+export KEEP_DATES_DONE := $(shell python3 $(COMMON_DIR)/keep_dates.py && echo 1)
+endif
+
 # Libraries and corners
 # The first flavour gives the flops, ties and clock buffers. SLVT comes last,
 # since it is held to a quarter of the instances.
@@ -48,3 +53,22 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_MAX_CHAIN = 1600
+
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, where the SDC is read again: the port
+# budgets count from the built tree, and the scan swap dropped the exceptions
+# that name flops. SDC_FILE is unset by then, so the path goes by another name.
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# A scan link between flops on one leaf has about 2 ps of hold slack at FF
+# (clock to QN 29 ps, SI hold up to 10, uncertainty 8, OCV), so a larger
+# margin buys a buffer on nearly every one of the 8,000 links. Shift paths
+# need none, and the boundary paths carry their own margin in the SDC.
+export HOLD_SLACK_MARGIN = 2
+export SETUP_SLACK_MARGIN = 10
+
+# Routing and reports
+export SKIP_REPORT_METRICS = 1

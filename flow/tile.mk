@@ -28,7 +28,7 @@ TILE_EARLY_INPUT = $(TILE_RESULTS)/1_2_yosys.v
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 
 .PHONY: tile-cluster-views tile-synth tile-floorplan tile-place tile-check tile-floorplan-test \
-	tile-early tile-audit tile-image tile-report tile-clean
+	tile-early tile-audit tile-image tile-report tile-clean tile-cts tile-grt tile-final tile-final-audit tile-signoff
 
 tile-cluster-views: cluster-place
 	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) flow/cgra_tile/cluster_views.sh $(CLUSTER_RESULTS) $(TILE_CLUSTER_WORK)
@@ -75,6 +75,25 @@ tile-audit: $(CELLS_DIR)/approved.txt
 tile-early:
 	signoff run signoff/cgra_tile.toml --early $(if $(wildcard $(TILE_PLACED_ODB)),$(TILE_PLACED_ODB),$(TILE_EARLY_INPUT)) \
 	  -j $(FLOW_THREADS) --out build/signoff_early/cgra_tile
+
+# Clock tree, routing and GDS
+# The tile is built on the routed cluster's views, which cluster-views writes.
+TILE_FINAL_ODB = $(TILE_RESULTS)/6_final.odb
+
+tile-cts: tile-place
+	$(TILE_ORFS) cts
+
+tile-grt: tile-cts
+	$(TILE_ORFS) grt
+
+tile-final: tile-grt
+	$(TILE_ORFS) finish
+
+tile-final-audit: $(CELLS_DIR)/approved.txt
+	python3 scripts/audit_cells.py $(TILE_RESULTS)/6_final.v $(addprefix --macro ,$(TILE_MACROS))
+
+tile-signoff:
+	signoff run signoff/cgra_tile.toml -j $(FLOW_THREADS) --out build/signoff/cgra_tile
 
 # Layout picture of the placed tile
 TILE_OBJECTS = $(TILE_WORK)/objects/asap7/cgra_tile/base

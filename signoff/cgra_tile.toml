@@ -6,6 +6,23 @@ synth = "build/flow/cgra_tile/results/asap7/cgra_tile/base/1_2_yosys.v"
 odb = "build/flow/cgra_tile/results/asap7/cgra_tile/base/6_final.odb"
 gds = "build/flow/cgra_tile/results/asap7/cgra_tile/base/6_final.gds"
 
+# SRAMs of the tile and of the clusters, and the hardened cluster with the
+# views that its own run writes
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "cgra_cluster"
+lef = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster.lef"
+gds = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/6_final.gds"
+lib = { slow = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_slow.lib", typical = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_typ.lib", fast = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_fast.lib" }
+
 # The SoC's bumps stand on a 40 um grid from the die origin, VDD and VSS in a
 # checkerboard. Each feeds its net's M9 strap at three points under its 16 um pad.
 [power]

@@ -60,3 +60,6 @@ export SCAN_CHAINS = clk:0-5 apb_clk:6-6
 export SCAN_MAX_CHAIN = 1600
 export SCAN_KEEP_MASTERS = DFFASRHQNx1
 export SCAN_NO_CHAIN_END = *_sync*stage1*
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl

@@ -1,0 +1,37 @@
+# SRAM clock pins, port budgets and timing repair after the tree (POST_CTS_TCL)
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the leaf net of the nearest register that shared its clock
+# net, so it is clocked with the flops around it.
+set block [ord::get_db_block]
+foreach {name net_name} $::sram_clock_pins {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach peer [dict get $::sram_clock_peers $net_name] {
+    set inst [$block findInst $peer]
+    lassign [$inst getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  $pin connect $leaf
+  puts "cts_post: $name clk on [$leaf getName] beside [$best getName], [expr {$best_distance / 1000.0}] um"
+}
+
+# Port budgets follow the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
