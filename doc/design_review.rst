@@ -64,7 +64,8 @@ Plan findings
        cannot add halfwords from two SRAMs.
      - high
      - Operand B can take the ring neighbour's result register.
-     - ``workload``: checksum recompute after an ECN mark at line rate.
+     - ``workload``: checksum update after an ECN mark at line rate, which adds
+       halfwords from two memory PEs through the ring.
    * - R6
      - An accumulation into r0 ends with whatever r0 held after the previous
        slot.

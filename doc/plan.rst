@@ -116,8 +116,8 @@ Scan
 ----
 
 Scan is full scan with one chain family per clock, at most 1,600 flops a chain,
-and no lockup latch. The cluster has about 7,200 flops at twelve compute PEs,
-so it has six chains. The tile has six ``clk`` chains and one ``apb_clk``
+and no lockup latch. The cluster has 8,085 flops at eight compute PEs, so it
+has six chains. The tile has six ``clk`` chains and one ``apb_clk``
 chain of its own, and passes the clusters' 24 chains straight to its pins.
 ``scan_en`` and ``test_mode`` cross the cluster boundary without registers.
 
@@ -126,21 +126,19 @@ Sizing
 
 The first synthesis of the cluster with twelve compute PEs gave 48,872 cells
 (record cluster_n12_place). A compute PE is about 1,900 cells, and the
-cluster's 8,037 flops each bring a QN inverter and a reset gate, which is why
-the count is twice the planned 25,000. The architecture accepts 8 to 12
-compute PEs, and 8 comes nearest 25,000, at about 41,200, so the sizing rule
-gives ``N_CPE`` = 8. The RTL and flow work at any size from 8 to 12, but the
-reference model's programs still use all twelve PEs (the combined TTL and
-counter context, the ALU exercise of the register test, the checksum
-recompute and the masks of the budget test). Until they are rewritten for
-eight, ``N_CPE`` stays 12 and every figure here is at 12.
+cluster's flops each bring a QN inverter and a reset gate, which is why the
+count is twice the planned 25,000. The architecture accepts 8 to 12 compute
+PEs, and 8 comes nearest 25,000, so ``N_CPE`` = 8. At eight the cluster
+synthesizes to 42,506 cells with 8,085 flops, and it placed at 53.9% on a die
+of 130.2 x 125.3 um (record cluster_n8_route).
 
 Fewer compute PEs lower the packet rate in proportion for programs that need
 the whole array. A program written for twelve PEs at L = 16 needs L = 24 on
-eight, which gives 4 x 850 MHz / 24 = 141.7 Mpps for the tile. Programs that fit
-in eight PEs at L = 16, such as the TTL decrement with incremental checksum or
-the per-flow counter, keep the full 212.5 Mpps, and the testbench's sustained
-workload is of that kind.
+eight, which gives 4 x 850 MHz / 24 = 141.7 Mpps for the tile. Programs that
+fit in eight PEs at L = 16 keep the full 212.5 Mpps. The TTL decrement with
+its incremental checksum takes all eight PEs, and so does the checksum update
+after an ECN mark, so the per-flow counter (three PEs) runs in a context of
+its own. The testbench's sustained workload mixes these contexts at L = 16.
 
 Power
 -----

@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import benes
 
-N_CPE = 12
+N_CPE = 8
 N_MPE = 4
 PORTS = 16
 MPE_PORT = 12
@@ -233,8 +233,18 @@ class Program:
     def sources(self):
         return benes.complete(self.routes)
 
+    def check_ports(self):
+        """Every compute PE and every routed operand must exist in the cluster."""
+        missing = sorted(pe for pe in self.compute if not 0 <= pe < N_CPE)
+        if missing:
+            raise ProgramError("compute PEs %s are beyond the %d of the cluster" % (missing, N_CPE))
+        idle = sorted(out for out in self.routes if N_CPE <= out < MPE_PORT)
+        if idle:
+            raise ProgramError("switch outputs %s feed no PE" % idle)
+
     def words(self):
         """Register values of the context as {offset: value}, offsets 0 to 30."""
+        self.check_ports()
         values = {}
         for i in range(N_CPE):
             pe = self.compute.get(i, Compute())
@@ -492,7 +502,9 @@ def _sources_cache(settings):
 
 
 def _context_mask(offset):
-    if offset < 2 * N_CPE:
+    if offset < 24:
+        if offset // 2 >= N_CPE:
+            return 0
         return 0x1FFFFF if offset % 2 == 0 else MASK16
     if offset < 28:
         return 0x1FFFFFF

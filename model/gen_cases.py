@@ -184,7 +184,9 @@ def read_mem(path, digits):
 
 # workload configuration, shared by workload, stalls, malformed and reset
 
-WORKLOAD_CONTEXTS = {0: pg.counter, 1: pg.ttl, 2: pg.ttl_and_counter}
+# The TTL update takes all eight compute PEs at L = 16, so TTL and counter flows
+# use contexts of their own.
+WORKLOAD_CONTEXTS = {0: pg.counter, 1: pg.ttl, 2: pg.ecn_update}
 
 
 @dataclass
@@ -200,12 +202,12 @@ def setup_workload(case):
         case.writes(cm.program_writes(build(), context))
 
     taken = set()
-    plan = [0] * 8 + [1] * 12 + [2] * 12 + [3] * 4
+    plan = [0] * 12 + [1] * 10 + [2] * 10 + [3] * 4
     flows = distinct_flows(rng, len(plan), taken)
     misses = distinct_flows(rng, 6, taken) + [colliding_flow(rng, flows[0])]
     counter_rows = [0]
     for flow, context in zip(flows, plan):
-        if context in (0, 2):
+        if context == 0:
             row = len(counter_rows)
             counter_rows.append(row)
         else:
@@ -289,7 +291,7 @@ def malformed_case():
 
 # budget
 
-BUDGET_CONTEXTS = {0: pg.lookups_early, 1: pg.lookups_late, 2: pg.access_errors, 3: pg.ttl_with_masks}
+BUDGET_CONTEXTS = {0: pg.lookups_early, 1: pg.lookups_late, 2: pg.access_errors, 3: pg.ttl}
 BUDGET_ROWS = range(64)
 APB_ROWS = range(120, 128)
 
@@ -337,7 +339,7 @@ def budget_case():
 
 # registers
 
-REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.ecn_recompute}
+REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.ecn_update}
 MINU_CONSTANTS = [0x8000, 0x4000, 0xC000, 0x1000]
 MASK_CONTEXT = 3
 
@@ -354,7 +356,7 @@ def regs_case():
     # every context alike through BROADCAST, then per-cluster changes
     for context, build in REGS_CONTEXTS.items():
         case.writes(cm.program_writes(build(), context))
-    minu_word = cm.context_word(1, 2 * 11 + 1)
+    minu_word = cm.context_word(1, 2 * pg.MINU_PE + 1)
     for cluster, constant in enumerate(MINU_CONSTANTS[1:], start=1):
         case.write(cm.cluster_address(cluster, minu_word), constant)
     long_alu = pg.alu_first()
@@ -425,7 +427,7 @@ def regs_case():
         for offset in range(64):
             case.read(cm.cluster_address(cluster, cm.context_word(MASK_CONTEXT, offset)))
         for context in REGS_CONTEXTS:
-            for offset in (0, 1, 23, 24, 27, 28, 29, 30, 31):
+            for offset in (0, 1, 14, 15, 16, 23, 24, 27, 28, 29, 30, 31):
                 case.read(cm.cluster_address(cluster, cm.context_word(context, offset)))
         case.read(cm.cluster_address(cluster, minu_word))
         for word in (cm.WORD_STATUS, 0x101, 0x200, 0x3FF):

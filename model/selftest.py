@@ -47,6 +47,18 @@ def rfc1071(header):
     return ~total & 0xFFFF
 
 
+def rfc1624(checksum, old, new):
+    """RFC 1624, eqn. 3, on 16-bit words in network order."""
+    total = (~checksum & 0xFFFF) + (~old & 0xFFFF) + new
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def word_at(header, byte):
+    return (header[byte] << 8) | header[byte + 1]
+
+
 def random_header(rng, ttl=None, valid=True):
     header = bytearray(rng.getrandbits(8) for _ in range(128))
     header[12:14] = b"\x08\x00"
@@ -116,11 +128,24 @@ def crc_example():
         expect(cm.flow_hash(bytes(header)) == (crc & 0x7FF, crc >> 16), "index or tag of %s", key.hex())
 
 
-def expected_ttl(header):
+def decremented(header):
     out = bytearray(header)
     word = ((header[22] | (header[23] << 8)) - 1) & 0xFFFF
     out[22], out[23] = word & 0xFF, word >> 8
+    return out
+
+
+def expected_ttl(header):
+    out = decremented(header)
     out[24:26] = rfc1071(out).to_bytes(2, "big")
+    return out
+
+
+def updated(header, change, word):
+    """The header after change, with its checksum updated by eqn. 3, so an invalid one stays invalid."""
+    out = change(header)
+    checksum = rfc1624(word_at(header, 24), word_at(header, word), word_at(out, word))
+    out[24:26] = checksum.to_bytes(2, "big")
     return out
 
 
@@ -129,67 +154,65 @@ def ttl_checksum():
     rng = random.Random(13)
     cluster = cm.Cluster()
     fill_flow_state(cluster, rng)
-    variants = {1: pg.ttl(), 2: pg.ttl_and_counter(), 3: pg.ttl_with_masks()}
-    for context, program in variants.items():
-        load(cluster, program, context)
+    load(cluster, pg.ttl(), 1)
+    load(cluster, pg.counter(), 0)
     headers = [random_header(rng) for _ in range(600)]
     headers += [random_header(rng, ttl) for ttl in (0, 1, 2, 255)]
     headers += [header_with_checksum(rng, 0x0000, expected_ttl) for _ in range(2)]
     headers += [header_with_checksum(rng, 0xFFFE, expected_ttl) for _ in range(2)]
-    for n, header in enumerate(headers):
-        context = 1 + n % 3
-        out, meta = run(cluster, header, context, row=rng.randrange(128))
-        expect(not meta & 0x8000, "context %d sets the error bit", context)
-        expected = expected_ttl(header)
-        expect(out == expected, "context %d, header %d: bytes 22 to 25 %s, expected %s",
-               context, n, out[22:26].hex(), expected[22:26].hex())
+    invalid = [random_header(rng, valid=False) for _ in range(200)]
+    for n, header in enumerate(headers + invalid):
+        out, meta = run(cluster, header, 1, row=rng.randrange(128))
+        expect(not meta & 0x8000, "header %d sets the error bit", n)
+        expected = expected_ttl(header) if n < len(headers) else updated(header, decremented, 22)
+        expect(out == expected, "header %d: bytes 22 to 25 %s, expected %s", n, out[22:26].hex(), expected[22:26].hex())
+        # a counter packet between, which leaves other values in the PEs
+        if n % 5 == 0:
+            run(cluster, random_header(rng), 0, row=rng.randrange(128))
+
+
+def marked(header):
+    out = bytearray(header)
+    out[15] |= 0x03
+    return out
 
 
 def expected_ecn(header):
-    out = bytearray(header)
-    out[15] |= 0x03
+    out = marked(header)
     out[24:26] = rfc1071(out).to_bytes(2, "big")
     return out
 
 
-def ones_sum(values):
-    total = sum(values)
-    while total >> 16:
-        total = (total & 0xFFFF) + (total >> 16)
-    return total
-
-
 @check
-def ecn_recompute():
+def ecn_update():
     rng = random.Random(14)
     cluster = cm.Cluster()
-    load(cluster, pg.ecn_recompute(), 2)
+    load(cluster, pg.ecn_update(), 2)
     load(cluster, pg.ttl(), 1)
     headers = [random_header(rng) for _ in range(400)]
-    headers += [random_header(rng, valid=False) for _ in range(200)]
     headers += [header_with_checksum(rng, 0x0000, expected_ecn) for _ in range(2)]
-    for n, header in enumerate(headers):
+    headers += [header_with_checksum(rng, 0xFFFE, expected_ecn) for _ in range(2)]
+    # some carry CE already, so the mark changes nothing
+    for header in headers[:40]:
+        header[15] |= 0x03
+        header[24:26] = rfc1071(header).to_bytes(2, "big")
+    invalid = [random_header(rng, valid=False) for _ in range(200)]
+    for n, header in enumerate(headers + invalid):
         out, meta = run(cluster, header, 2)
         expect(not meta & 0x8000, "header %d sets the error bit", n)
-        expected = expected_ecn(header)
+        expected = expected_ecn(header) if n < len(headers) else updated(header, marked, 14)
         expect(out == expected, "header %d: bytes 14 to 33 %s, expected %s", n, out[14:34].hex(), expected[14:34].hex())
-        partial = ones_sum([header[b] | (header[b + 1] << 8) for b in range(16, 24, 2)])
-        expect(meta >> 16 == partial, "header %d metadata %04x, expected %04x", n, meta >> 16, partial)
         if n % 7 == 0:
             run(cluster, random_header(rng), 1)
-    shortened = pg.ecn_recompute()
-    shortened.length = pg.ECN_LENGTH - 1
-    load(cluster, shortened, 3)
-    _, meta = run(cluster, headers[0], 3)
-    expect(meta & 0x8000, "the ECN program also fits in %d steps", shortened.length)
 
 
 @check
 def counter_increments():
     rng = random.Random(15)
     tile = cm.Tile()
-    for addr, data in cm.program_writes(pg.counter(), 0) + cm.program_writes(pg.ttl_and_counter(), 2):
-        tile.apb_write(addr, data)
+    for context, build in enumerate((pg.counter, pg.ttl, pg.ecn_update)):
+        for addr, data in cm.program_writes(build(), context):
+            tile.apb_write(addr, data)
     starts = {0: 0x0000FFFE, 3: 0xFFFFFFFD, 9: 0x1234FFFF, 17: 0}
     other = {}
     for row, start in starts.items():
@@ -199,8 +222,9 @@ def counter_increments():
             other[(c, row)] = (low >> 16, high >> 16)
             for addr, data in cm.flow_state_writes(0, row, low, c) + cm.flow_state_writes(1, row, high, c):
                 tile.apb_write(addr, data)
+    # TTL and ECN flows in between, on rows that no counter uses
     flows = {}
-    for row, context in ((3, 0), (9, 2), (17, 2)):
+    for row, context in ((3, 0), (9, 0), (17, 0), (120, 1), (121, 2)):
         header = random_header(rng)
         index, tag = cm.flow_hash(bytes(header))
         for addr, data in cm.table_writes(index, cm.table_entry(tag, context, row, 0x155)):
@@ -208,10 +232,11 @@ def counter_increments():
         flows[row] = header
     counts = {(c, row): 0 for c in range(cm.CLUSTERS) for row in starts}
     for n in range(203):
-        row = rng.choice(list(starts))
+        row = rng.choice(list(starts) + [120, 121])
         header = flows.get(row) or random_header(rng)
         egress = tile.ingress([(beat, 0, k == 3) for k, beat in enumerate(cm.beats_from_header(bytes(header)))])
-        counts[(n % 4, row)] += 1
+        if row in starts:
+            counts[(n % 4, row)] += 1
         meta = egress[0][1]
         expect(bool(meta & 0x2000) == (row == 0), "packet %d miss bit %d", n, (meta >> 13) & 1)
         expect(row == 0 or meta & 0x1FFF == 0x155, "packet %d action %03x", n, meta & 0x1FFF)
@@ -226,6 +251,7 @@ def counter_increments():
         expect(untouched == other[(c, row)][0] & ((1 << 48) - 1), "cluster %d row %d upper halfwords changed", c, row)
     misses, _ = tile.apb_read(cm.ADDR_MISSES)
     expect(misses == sum(v for (c, row), v in counts.items() if row == 0), "MISSES %d", misses)
+    expect(sum(counts.values()) < 203, "no TTL or ECN packet ran between the counter packets")
 
 
 @check
@@ -370,7 +396,9 @@ def registers():
     expect(tile.table[5] == (0x15 << 32) | 0x01234567, "entry 5 holds FT_STAGE")
 
     # cluster registers
-    for offset, mask in ((0, 0x1FFFFF), (1, 0xFFFF), (24, 0x1FFFFFF), (28, 0xFFFFFFFF), (29, 0xFFFFFF), (30, 0x3FF), (31, 0), (63, 0)):
+    absent = 2 * cm.N_CPE
+    for offset, mask in ((0, 0x1FFFFF), (1, 0xFFFF), (absent - 2, 0x1FFFFF), (absent - 1, 0xFFFF), (absent, 0),
+                         (23, 0), (24, 0x1FFFFFF), (28, 0xFFFFFFFF), (29, 0xFFFFFF), (30, 0x3FF), (31, 0), (63, 0)):
         word = cm.context_word(2, offset)
         tile.apb_write(cm.broadcast_address(word), 0xFFFFFFFF)
         for c in range(cm.CLUSTERS):
@@ -399,7 +427,7 @@ def r0_r1_cleared():
     rng = random.Random(18)
     cluster = cm.Cluster()
     load(cluster, pg.alu_second(), 1)
-    accumulator = 2
+    accumulator = pg.ALU_SECOND_ACCUMULATOR
     header = random_header(rng)
     total = sum(header[b] | (header[b + 1] << 8) for b in range(0, 8, 2)) & 0xFFFF
     outputs = []
@@ -431,7 +459,7 @@ def pass_through_carries_state():
 
 @check
 def alu_coverage():
-    programs = [pg.alu_first(), pg.alu_second(), pg.ecn_recompute()]
+    programs = [pg.alu_first(), pg.alu_second(), pg.ecn_update()]
     ops = {pe.op for p in programs for pe in p.compute.values()}
     sources = {pe.b for p in programs for pe in p.compute.values() if pe.op not in ("pass", "swap")}
     expect(ops == set(cm.OPCODES), "opcodes not exercised: %s", sorted(set(cm.OPCODES) - ops))
@@ -464,12 +492,12 @@ def alu_coverage():
 @check
 def programs_fit():
     rng = random.Random(21)
-    builders = [pg.ttl, pg.counter, pg.ttl_and_counter, pg.ecn_recompute, pg.alu_first, pg.alu_second,
-                pg.lookups_early, pg.lookups_late, pg.ttl_with_masks]
+    builders = [pg.ttl, pg.counter, pg.ecn_update, pg.alu_first, pg.alu_second, pg.lookups_early, pg.lookups_late]
     cluster = cm.Cluster()
     fill_flow_state(cluster, rng)
     for build in builders:
         program = build()
+        expect(program.length == cm.MIN_SLOT, "%s runs %d steps", build.__name__, program.length)
         load(cluster, program, 0)
         for _ in range(8):
             _, meta = run(cluster, random_header(rng), 0, row=rng.randrange(128))
@@ -477,6 +505,16 @@ def programs_fit():
     load(cluster, pg.access_errors(), 1)
     _, meta = run(cluster, random_header(rng), 1)
     expect(meta & 0x8000, "access_errors keeps the rules")
+
+    # a PE beyond the cluster, and an operand that no PE takes
+    beyond = cm.Program(16, 0, {cm.N_CPE: cm.Compute("pass")})
+    idle = cm.Program(16, 0, {}, {}, {cm.N_CPE: 0})
+    for program in (beyond, idle):
+        try:
+            program.words()
+        except cm.ProgramError:
+            continue
+        raise Failure("a program outside the cluster's PEs was accepted")
 
 
 def main():

@@ -1,7 +1,7 @@
 package cgra_pkg;
 
   // cluster size
-  localparam int N_CPE = 12;
+  localparam int N_CPE = 8;
   localparam int N_MPE = 4;
   localparam int N_PORT = 16;
   localparam int MPE_PORT = 12;

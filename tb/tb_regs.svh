@@ -95,6 +95,8 @@
     int cluster;
     int other;
     int words [9];
+    int context_words [7];
+    int compute_words [6];
     cluster = seed % 4;
     other = (cluster + 1) % 4;
 
@@ -104,10 +106,18 @@
         apb_check(cluster_address(cluster, w), ctx_shadow[cluster][w], 32'hFFFF_FFFF, "context register of the case");
 
     // implemented bits of every register kind, in context 3
-    words = '{192, 193, 214, 215, 216, 219, 220, 221, 222};
-    foreach (words[i]) begin
-      apb_write(cluster_address(other, words[i]), 32'hFFFF_FFFF);
-      apb_check(cluster_address(other, words[i]), context_mask(words[i]), 32'hFFFF_FFFF, "implemented bits");
+    context_words = '{216, 217, 218, 219, 220, 221, 222};
+    foreach (context_words[i]) begin
+      apb_write(cluster_address(other, context_words[i]), 32'hFFFF_FFFF);
+      apb_check(cluster_address(other, context_words[i]), context_mask(context_words[i]), 32'hFFFF_FFFF, "implemented bits");
+    end
+
+    // first and last compute PE, then the first and the last word without one
+    compute_words = '{192, 193, 190 + 2 * cgra_pkg::N_CPE, 191 + 2 * cgra_pkg::N_CPE, 192 + 2 * cgra_pkg::N_CPE, 215};
+    foreach (compute_words[i]) begin
+      apb_write(cluster_address(other, compute_words[i]), 32'hFFFF_FFFF);
+      apb_check(cluster_address(other, compute_words[i]), context_mask(compute_words[i]), 32'hFFFF_FFFF,
+                "compute PE register bits");
     end
 
     // words with no register

@@ -167,7 +167,7 @@
         if (kind == CUT_ROW_WRITE)
           apb_xfer(1'b1, cluster_address(cluster, flow_word(m, row, 1)), new_value[63:32], rdata, err, cls);
         else
-          apb_xfer(1'b0, cluster_address(cluster, 64 + 2 * $urandom_range(0, 11)), '0, rdata, err, cls);
+          apb_xfer(1'b0, cluster_address(cluster, 64 + 2 * $urandom_range(0, cgra_pkg::N_CPE - 1)), '0, rdata, err, cls);
       end
       begin
         wait (apb_started != started);

@@ -275,7 +275,9 @@
     end
     frame_beat[frame_pos] = s_axis_tdata;
     if (s_axis_tlast && frame_pos < 3) begin
-      pad_until = cycle + (3 - frame_pos) + 3;
+      // Back-to-back short headers add up their pad cycles, since framing
+      // pads each one after the beats queued ahead of it.
+      pad_until = ((pad_until > cycle + 3) ? pad_until : cycle + 3) + (3 - frame_pos);
       finish_frame(1'b1);
       frame_pos = 0;
     end else if (frame_pos == 3) begin
