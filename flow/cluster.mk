@@ -1,6 +1,9 @@
 # cgra_cluster flow targets, run from the repository root (make -f flow/cluster.mk TARGET, or included)
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Stages follow their inputs' content, not their dates.
+KEEP_DATES := $(shell python3 flow/common/keep_dates.py && echo done)
 # Global placement's result depends on the thread count, so the count is fixed
 # here rather than taken from the machine or the environment. signoff takes it
 # too, since it would otherwise use every core.

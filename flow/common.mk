@@ -6,11 +6,6 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM = asap7
 
-# Stages follow their inputs' content, not their dates (keep_dates.py).
-ifndef KEEP_DATES_DONE
-export KEEP_DATES_DONE := $(shell python3 $(COMMON_DIR)/keep_dates.py && echo 1)
-endif
-
 # Libraries and corners
 # The first flavour gives the flops, ties and clock buffers. SLVT comes last,
 # since it is held to a quarter of the instances.
