@@ -5,13 +5,15 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all model cases-check bench mutants coverage check ci clean
+.PHONY: all model cases-check bench mutants coverage check ci clean signoff
 
 all: model bench
 
 include flow/common.mk
 include flow/cluster.mk
 include flow/tile.mk
+include flow/own_checks.mk
+include flow/sim_checks.mk
 
 # Reference model and its vectors
 model:
@@ -33,11 +35,13 @@ bench:
 mutants:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
 
-# Floorplan and scan targets of both placed levels, and the check's own bad case
+# Floorplan and scan targets of both placed levels, and the bad cases of our
+# own checks
 check: cluster-ci tile-place
 	$(PYTHON) scripts/approved_cells.py --out $(CELLS_DIR) --check-only
 	$(PYTHON) scripts/check_floorplan.py --level cgra_cluster --odb $(CLUSTER_PLACED_ODB)
 	$(MAKE) --no-print-directory tile-check tile-floorplan-test tile-audit tile-early
+	$(MAKE) --no-print-directory own-checks-test scan-shift-test reset-x-test
 
 # The CI stages in order, each with its time
 # Mutants join once every bench run passes; the budget run is still open.
@@ -48,6 +52,15 @@ ci:
 	  $(MAKE) --no-print-directory $$stage; \
 	  echo "ci: $$stage passed in $$(( $$(date +%s) - start )) s"; \
 	done
+
+# Both levels from the checkout to GDS, sign-off of each, and our own checks
+# of the final layouts. It takes hours and runs outside CI. Every step runs
+# even where an earlier check failed, and make fails at the end if any did.
+SIGNOFF_BUILD = cluster-final cluster-final-audit cluster-views tile-final tile-final-audit
+SIGNOFF_CHECKS = cluster-signoff tile-signoff own-checks-test own-checks sim-checks
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -88,11 +88,15 @@ set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 # Asynchronous reset inputs
 # Each reset asserts asynchronously into the clear pins of its synchronizer,
 # whose two flops absorb a release that lands near the edge. We bound the
-# wire to one period of the reset's own clock and drop the removal check,
-# which has no meaning for an asynchronous release.
+# path from the pin and drop the removal check, which has no meaning for an
+# asynchronous release. The bound counts from the ideal edge, but the port's
+# input delay counts from the mean register arrival, which the tile's tree
+# puts about 800 ps after the edge to match the clusters' insertion delay.
+# The core bound is therefore two periods, which still leaves the wire about
+# half a period. At apb_clk one period leaves far more.
 set core_reset_pins [get_pins -hierarchical u_core_reset_sync*/RESETN]
 set apb_reset_pins [get_pins -hierarchical u_apb_reset_sync*/RESETN]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_pins
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_pins
 set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_pins

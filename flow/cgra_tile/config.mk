@@ -59,7 +59,9 @@ export SCAN_ENABLE_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
 export SCAN_CHAINS = clk:0-5 apb_clk:6-6
 export SCAN_MAX_CHAIN = 1600
 export SCAN_KEEP_MASTERS = DFFASRHQNx1
-export SCAN_NO_CHAIN_END = *_sync*stage1*
+# The flops after each reset synchronizer sample its asynchronously asserted
+# output, so they count as first stages too.
+export SCAN_NO_CHAIN_END = *_sync*stage1* *stage1_n*
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
