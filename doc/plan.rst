@@ -112,6 +112,18 @@ it through a two-flop synchronizer at 10 ns. A pulse held for three APB periods
 six-stage core reset pipeline needs. The APB reset needs only its own
 pipeline, and two APB periods (20 ns) hold it for certain.
 
+Clock trees. Both levels build their trees from BUFx12 LVT buffers, routed on
+M5 and above. The SRAM clock pins are taken off the clock net before the tree
+is built and joined to the leaf net of the nearest flop afterwards. Left on
+the net, they would get a macro tree of their own and be clocked well ahead of
+the flops that feed them, which costs hold buffers on every SRAM input. In the
+tile the four cluster clock pins form the macro tree, and the tree builder
+balances the tile's register tree against the insertion delay in the
+clusters' timing views with a string of delay buffers at its root. Port
+budgets at both levels count from the mean register arrival, which the SDC
+reads again once the tree is built, so the insertion delay of either level
+does not eat into the budget across the boundary.
+
 Scan
 ----
 
@@ -129,8 +141,9 @@ The first synthesis of the cluster with twelve compute PEs gave 48,872 cells
 cluster's flops each bring a QN inverter and a reset gate, which is why the
 count is twice the planned 25,000. The architecture accepts 8 to 12 compute
 PEs, and 8 comes nearest 25,000, so ``N_CPE`` = 8. At eight the cluster
-synthesizes to 42,506 cells with 8,085 flops, and it placed at 53.9% on a die
-of 130.2 x 125.3 um (record cluster_n8_route).
+synthesizes to 43,552 cells (3,398 of them ABC's buffers) with 8,085 flops,
+and it places with 42,506 cells at 53.9% on a die of 130.2 x 125.3 um
+(records cluster_n8_place and cluster_n8_route).
 
 Fewer compute PEs lower the packet rate in proportion for programs that need
 the whole array. A program written for twelve PEs at L = 16 needs L = 24 on

@@ -29,7 +29,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(shell cat $(CELLS_DIR)/dont_use.txt) *_ASAP7_75t_SL"
 
 .PHONY: cells cells-audit-test cluster-synth cluster-place cluster-check cluster-report cluster-early cluster-audit cluster-image \
-	cluster-ci cluster-clean cluster-cts cluster-grt cluster-final cluster-views cluster-final-audit cluster-signoff
+	cluster-ci cluster-clean cluster-final-report cluster-cts cluster-grt cluster-final cluster-views cluster-final-audit cluster-signoff
 
 # Approved list
 $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
@@ -97,6 +97,11 @@ cluster-grt: cluster-cts
 
 cluster-final: cluster-grt
 	$(CLUSTER_ORFS) finish
+
+cluster-final-report:
+	REPORT_ODB=$(CURDIR)/$(CLUSTER_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.sdc \
+	REPORT_SPEF=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.spef \
+	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl RUN_LOG_NAME_STEM=report_final
 
 cluster-final-audit: $(CELLS_DIR)/approved.txt
 	python3 scripts/audit_cells.py $(CLUSTER_RESULTS)/6_final.v $(addprefix --macro ,$(CLUSTER_MACROS))

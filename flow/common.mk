@@ -66,4 +66,10 @@ export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10
 
 # Routing and reports
+# After detailed routing, hold is repaired on extracted parasitics and the
+# nets of any marker left are routed afresh (route_eco.tcl). The step does
+# not see the approved list by itself.
+export ROUTE_ECO_TCL = $(COMMON_DIR)/route_eco.tcl
+export ROUTE_CLEANUP_TCL = $(COMMON_DIR)/route_cleanup.tcl
+export ECO_DONT_USE = $(DONT_USE_CELLS)
 export SKIP_REPORT_METRICS = 1

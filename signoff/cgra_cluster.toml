@@ -9,6 +9,13 @@ gds = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The tile's SRAMs, for the tile's bench that tests the cluster
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cgra_cluster.sdc"]
@@ -65,3 +72,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and are stitched after global placement, so scan_out is rewired from its tie-off"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the cluster has no asynchronous reset and no clock mux, so test mode has nothing to select inside it; the pin keeps the cluster's test interface the same as the tile's"
