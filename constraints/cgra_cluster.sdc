@@ -21,6 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Hold at the SRAM inputs read up to 9 ps worse after extraction than at
+  # global route, where the last repair runs. The flow keeps 10 ps more there.
+  set_clock_uncertainty -hold 18 [get_pins -hierarchical u_ram/clk]
 }
 
 # Port environment

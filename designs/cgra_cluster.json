@@ -60,7 +60,17 @@
     "seconds": 40,
     "instance": "dut.u_cluster0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=regs",
+      "+test=stalls +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=both_reset +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

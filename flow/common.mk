@@ -66,6 +66,9 @@ export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10
 
 # Routing and reports
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_pre.tcl
+export GRT_HOLD_SLACK_MARGIN = 4
+export GRT_SLEW_MARGIN = 10
 # After detailed routing, hold is repaired on extracted parasitics and the
 # nets of any marker left are routed afresh (route_eco.tcl). The step does
 # not see the approved list by itself.
