@@ -3,8 +3,6 @@
   "files": [
     "rtl/cgra_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/sync_bit.sv",
-    "rtl/reset_sync.sv",
     "rtl/sram_256x64.sv",
     "rtl/cluster_gated_reg.sv",
     "rtl/compute_pe_alu.sv",

@@ -28,7 +28,7 @@ TILE_EARLY_INPUT = $(TILE_RESULTS)/1_2_yosys.v
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 
 .PHONY: tile-cluster-views tile-synth tile-floorplan tile-place tile-check tile-floorplan-test \
-	tile-early tile-audit tile-image tile-report tile-clean tile-cts tile-grt tile-final tile-final-audit tile-signoff
+	tile-early tile-audit tile-image tile-report tile-clean tile-cts tile-grt tile-final tile-final-audit tile-final-report tile-signoff
 
 tile-cluster-views: cluster-place
 	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) flow/cgra_tile/cluster_views.sh $(CLUSTER_RESULTS) $(TILE_CLUSTER_WORK)
@@ -88,6 +88,11 @@ tile-grt: tile-cts
 
 tile-final: tile-grt
 	$(TILE_ORFS) finish
+
+tile-final-report:
+	REPORT_ODB=$(CURDIR)/$(TILE_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(TILE_RESULTS)/6_final.sdc \
+	REPORT_SPEF=$(CURDIR)/$(TILE_RESULTS)/6_final.spef \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl RUN_LOG_NAME_STEM=report_final
 
 tile-final-audit: $(CELLS_DIR)/approved.txt
 	python3 scripts/audit_cells.py $(TILE_RESULTS)/6_final.v $(addprefix --macro ,$(TILE_MACROS))

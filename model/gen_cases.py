@@ -185,8 +185,9 @@ def read_mem(path, digits):
 # workload configuration, shared by workload, stalls, malformed and reset
 
 # The TTL update takes all eight compute PEs at L = 16, so TTL and counter flows
-# use contexts of their own.
-WORKLOAD_CONTEXTS = {0: pg.counter, 1: pg.ttl, 2: pg.ecn_update}
+# use contexts of their own. Context 3 carries a test program that differs
+# between the cases.
+WORKLOAD_CONTEXTS = {0: pg.counter_with_probe, 1: pg.ttl, 2: pg.ecn_update}
 
 
 @dataclass
@@ -196,10 +197,11 @@ class Traffic:
     counter_rows: list
 
 
-def setup_workload(case):
+def setup_workload(case, spare):
     rng = case.rng
     for context, build in WORKLOAD_CONTEXTS.items():
         case.writes(cm.program_writes(build(), context))
+    case.writes(cm.program_writes(spare(), 3))
 
     taken = set()
     plan = [0] * 12 + [1] * 10 + [2] * 10 + [3] * 4
@@ -241,6 +243,8 @@ def read_workload_results(case, traffic):
         for row in traffic.counter_rows:
             for mpe in (0, 1):
                 case.read(cm.cluster_address(cluster, cm.flow_state_word(mpe, row, 0)))
+        # and one upper half
+        case.read(cm.cluster_address(cluster, cm.flow_state_word(1, traffic.counter_rows[-1], 1)))
     read_tile_counters(case)
 
 
@@ -249,9 +253,9 @@ def read_tile_counters(case):
         case.read(addr)
 
 
-def traffic_case(name, seed, headers):
+def traffic_case(name, seed, headers, spare):
     case = Case(name, seed)
-    traffic = setup_workload(case)
+    traffic = setup_workload(case, spare)
     for _ in range(headers):
         header, tuser = workload_header(case, traffic)
         case.send(beats_of(header, tuser, case.rng))
@@ -262,7 +266,8 @@ def traffic_case(name, seed, headers):
 def malformed_case():
     case = Case("malformed", 3)
     rng = case.rng
-    traffic = setup_workload(case)
+    # The lookups of the access errors stay in the counter rows 0 to 7.
+    traffic = setup_workload(case, lambda: pg.access_errors(pg.LOOKUP_MASK_ROWS_0_7))
     kinds = ["good"] * 4 + ["short0", "short1", "short2", "long", "unterminated", "miss"]
     order = []
     for kind in kinds[4:]:
@@ -339,7 +344,8 @@ def budget_case():
 
 # registers
 
-REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.ecn_update}
+# Context 2 makes exactly the budget of lookups in every memory PE.
+REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.lookups_after_others}
 MINU_CONSTANTS = [0x8000, 0x4000, 0xC000, 0x1000]
 MASK_CONTEXT = 3
 
@@ -363,6 +369,19 @@ def regs_case():
     long_alu.length = 17
     case.write(cm.cluster_address(3, cm.context_word(0, 30)), long_alu.words()[30])
 
+    # Cluster 1 runs both ALU contexts in 64-step slots, so its credits run out
+    # while the other clusters still hold theirs.
+    for context in (0, 1):
+        slow = REGS_CONTEXTS[context]()
+        slow.length = 64
+        case.write(cm.cluster_address(1, cm.context_word(context, 30)), slow.words()[30])
+
+    # immediates that no operand reads, so that every read-back sees a value
+    for context, build in REGS_CONTEXTS.items():
+        for pe, compute in build().compute.items():
+            if compute.b != "imm":
+                case.write(cm.broadcast_address(cm.context_word(context, 2 * pe + 1)), rng.getrandbits(16) | 1)
+
     # register masks and unused addresses
     for offset in range(64):
         case.write(cm.broadcast_address(cm.context_word(MASK_CONTEXT, offset)), 0xFFFFFFFF)
@@ -370,7 +389,10 @@ def regs_case():
         case.write(cm.cluster_address(2, word), 0xFFFFFFFF)
     case.write(cm.broadcast_address(cm.WORD_STATUS), 1)
 
-    # flow-state rows: broadcast half 0, then half 1 per cluster
+    # flow-state rows: the lookup rows, then broadcast half 0 and half 1 per cluster
+    for mpe in range(cm.N_MPE):
+        for row in range(8):
+            case.writes(cm.flow_state_writes(mpe, row, rng.getrandbits(64)))
     state_rows = [(0, 5), (1, 77), (2, 119), (3, 127)]
     for mpe, row in state_rows:
         case.write(cm.broadcast_address(cm.flow_state_word(mpe, row, 0)), rng.getrandbits(32))
@@ -427,7 +449,7 @@ def regs_case():
         for offset in range(64):
             case.read(cm.cluster_address(cluster, cm.context_word(MASK_CONTEXT, offset)))
         for context in REGS_CONTEXTS:
-            for offset in (0, 1, 14, 15, 16, 23, 24, 27, 28, 29, 30, 31):
+            for offset in (0, 14, 16, 23, 24, 27, 28, 29, 30, 31) + tuple(range(1, 16, 2)):
                 case.read(cm.cluster_address(cluster, cm.context_word(context, offset)))
         case.read(cm.cluster_address(cluster, minu_word))
         for word in (cm.WORD_STATUS, 0x101, 0x200, 0x3FF):
@@ -444,12 +466,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder for the case folders")
     args = parser.parse_args()
     builders = [
-        lambda: traffic_case("workload", 1, 1200),
-        lambda: traffic_case("stalls", 2, 200),
+        lambda: traffic_case("workload", 1, 1200, pg.windows_odd),
+        lambda: traffic_case("stalls", 2, 200, pg.windows_even),
         malformed_case,
         budget_case,
         regs_case,
-        lambda: traffic_case("reset", 6, 64),
+        lambda: traffic_case("reset", 6, 64, pg.late_lookups),
     ]
     for build in builders:
         case = build()

@@ -119,6 +119,68 @@ def counter():
     return Program(16, p["high"], compute, memory, routes)
 
 
+# Probe in the PEs that the counter leaves idle. Compute PEs 1 and 2 turn the
+# step number into a pattern. PE 3 selects between the step and zero on an r1
+# that it writes itself, which alternates in its window, and PEs 4 and 5 mix in
+# both descriptor halves. Memory PEs 2 and 3 write each chain's result of
+# steps 4 to 12 over the first nine halfwords of their slices, so a step or an
+# operand source that is wrong in any step shows in the header that leaves.
+
+def step_probe():
+    # The counter's carry takes the first zero input, so the chains take the next two.
+    zero = _zero_port()
+    compute = {
+        1: Compute("sub", "step"),
+        2: Compute("swap"),
+        3: Compute("sel", "step", dest="r1", window=(4, 6)),
+        4: Compute("xor", "desc_hi"),
+        5: Compute("andn", "desc_lo"),
+    }
+    routes = {1: zero + 1, 2: 1, MPE2: 2, 3: zero + 2, 4: 3, 5: 4, MPE3: 5}
+    memory = {m: Memory("write", "header", start=4, count=9) for m in (2, 3)}
+    return Program(16, 0, compute, memory, routes)
+
+
+def counter_with_probe():
+    return counter().merged(step_probe())
+
+
+# Window edges. Memory PE m reads five halfwords of its slice from halfword 4m
+# and rewrites them from a chain of two compute PEs. The head keeps its result
+# in r0 in steps 5 and 6, the tail keeps its difference in r1 in steps 7 and 8,
+# and each takes its kept register as operand B, so the rewritten halfwords
+# change when a window opens or closes one step off. Heads sit on the odd or
+# the even compute PEs. With both placements every compute PE has an r0
+# window, an r1 window and a subtraction.
+
+WINDOW_HEAD_OPS = ("sub", "shl", "shr", "sub")
+
+
+def windows(heads_odd):
+    compute = {}
+    routes = {}
+    memory = {}
+    tails = []
+    for m, op in enumerate(WINDOW_HEAD_OPS):
+        head, tail = (2 * m + 1, 2 * m) if heads_odd else (2 * m, 2 * m + 1)
+        compute[head] = Compute(op, "r0", dest="r0", window=(5, 6))
+        compute[tail] = Compute("sub", "r1", dest="r1", window=(7, 8))
+        routes[head] = MPE0 + m
+        routes[tail] = head
+        routes[MPE0 + m] = tail
+        memory[m] = Memory("rmw", "header", start=1, count=5, first=4 * m, rewrite=8)
+        tails.append(tail)
+    return Program(16, tails[0], compute, memory, routes)
+
+
+def windows_odd():
+    return windows(True)
+
+
+def windows_even():
+    return windows(False)
+
+
 # ALU exercise: memory PE m reads beat m's four halfwords of its SRAM and
 # rewrites them from a chain of two compute PEs. The head (2m + 1) takes the
 # stream, the tail (2m) reads the head on the ring, and the tail's A operand is
@@ -177,20 +239,22 @@ def alu_second(minu_constant=0x8000):
 # Access budget at L = 16. Every memory PE makes seven lookups, in steps 1 to 7
 # or 6 to 12. Mask PEs keep every address in flow-state rows 0 to 63, whatever
 # the previous packet left in them, so rows 120 to 127 stay free for APB
-# traffic. Each mask feeds the next memory PE's lookups from the data of the
+# traffic. The narrower mask keeps them in rows 0 to 7, for cases that write
+# only those. Each mask feeds the next memory PE's lookups from the data of the
 # one after it, and an XOR ring of observers, each just below its mask, folds
 # the data into the metadata.
 
 LOOKUP_MASK = 0x01BF
+LOOKUP_MASK_ROWS_0_7 = 0x0187
 MASKS = {0: 1, 1: 3, 2: 5, 3: 7}
 OBSERVERS = [0, 2, 4, 6]
 
 
-def _lookup_program(memory):
+def _lookup_program(memory, mask):
     compute = {}
     routes = {}
     for m, pe in MASKS.items():
-        compute[pe] = Compute("and", "imm", LOOKUP_MASK)
+        compute[pe] = Compute("and", "imm", mask)
         routes[MPE0 + m] = pe
         routes[pe] = MPE0 + (m + 1) % 4
     for k, pe in enumerate(OBSERVERS):
@@ -199,21 +263,36 @@ def _lookup_program(memory):
     return Program(16, OBSERVERS[0], compute, memory, routes)
 
 
-def lookups_early():
-    return _lookup_program({m: Memory("lookup", start=1, count=7) for m in range(4)})
+def lookups_early(mask=LOOKUP_MASK):
+    return _lookup_program({m: Memory("lookup", start=1, count=7) for m in range(4)}, mask)
 
 
-def lookups_late():
-    return _lookup_program({m: Memory("lookup", start=6, count=7) for m in range(4)})
+def lookups_late(mask=LOOKUP_MASK):
+    return _lookup_program({m: Memory("lookup", start=6, count=7) for m in range(4)}, mask)
+
+
+# The full budget after other programs: seven lookups in steps 3 to 9, where
+# every address comes from a mask of this context. Two idle steps come before
+# the first lookup, so a budget count that drifts while idle shows as well.
+
+def lookups_after_others(mask=LOOKUP_MASK_ROWS_0_7):
+    return _lookup_program({m: Memory("lookup", start=3, count=7) for m in range(4)}, mask)
+
+
+# Lookups in steps 12 to 15, of which the last three are suppressed. No other
+# access breaks a rule, so the error bit shows the window check alone.
+
+def late_lookups(mask=LOOKUP_MASK_ROWS_0_7):
+    return _lookup_program({0: Memory("lookup", start=12, count=4)}, mask)
 
 
 # Memory PE 1 starts in step 2 so that its first address comes from a mask of
 # this context. The TTL that runs before it on the same cluster leaves 0xFFFF
 # in PE 3, which would look up row 127.
 
-def access_errors():
+def access_errors(mask=LOOKUP_MASK):
     return _lookup_program({
         0: Memory("lookup", start=12, count=4),
         1: Memory("lookup", start=2, count=8),
         2: Memory("read", "header", start=0, count=1, first=0),
-    })
+    }, mask)

@@ -490,9 +490,47 @@ def alu_coverage():
 
 
 @check
+def window_coverage():
+    rng = random.Random(22)
+    headers = [random_header(rng) for _ in range(24)]
+
+    def egress(program):
+        cluster = cm.Cluster()
+        load(cluster, program, 3)
+        return [run(cluster, h, 3, row=n, action=0x1F5 + n, tuser=0x3C) for n, h in enumerate(headers)]
+
+    # a window that opens or closes one step off, or writes the other register
+    def changes(pe):
+        first, last = pe.window
+        yield "no window", {"dest": None}
+        yield "the other register", {"dest": "r1" if pe.dest == "r0" else "r0"}
+        yield "opening at step 0", {"window": (0, last)}
+        yield "closing at the last step", {"window": (first, 63)}
+        yield "opening a step late", {"window": (first + 1, last)}
+        yield "closing a step early", {"window": (first, last - 1)}
+
+    for build in (pg.windows_odd, pg.windows_even, pg.step_probe):
+        reference = egress(build())
+        for index, pe in build().compute.items():
+            variants = list(changes(pe)) if pe.dest else []
+            if pe.b != "zero":
+                variants.append(("operand B zero", {"b": "zero"}))
+            for name, change in variants:
+                mutant = build()
+                for key, value in change.items():
+                    setattr(mutant.compute[index], key, value)
+                expect(egress(mutant) != reference, "%s: compute PE %d with %s leaves the egress alike",
+                       build.__name__, index, name)
+    subtracting = {i for build in (pg.windows_odd, pg.windows_even)
+                   for i, pe in build().compute.items() if pe.op == "sub"}
+    expect(subtracting == set(range(cm.N_CPE)), "compute PEs %s never subtract", sorted(set(range(cm.N_CPE)) - subtracting))
+
+
+@check
 def programs_fit():
     rng = random.Random(21)
-    builders = [pg.ttl, pg.counter, pg.ecn_update, pg.alu_first, pg.alu_second, pg.lookups_early, pg.lookups_late]
+    builders = [pg.ttl, pg.counter, pg.ecn_update, pg.alu_first, pg.alu_second, pg.lookups_early, pg.lookups_late,
+                pg.counter_with_probe, pg.windows_odd, pg.windows_even, pg.lookups_after_others]
     cluster = cm.Cluster()
     fill_flow_state(cluster, rng)
     for build in builders:

@@ -117,3 +117,49 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and the tile's own chains are stitched after global placement, so scan_out[6:0] is rewired from its tie-off"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored (interface specification, APB)"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_async_n : stage2;"]
+reason = "test_mode bypasses the reset synchronizer for scan test only, and functional benches hold it low"
+
+# Crossings between clk and apb_clk, and the asynchronous resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "apb_rst_n"]
+reason = "in shift mode test_mode bypasses both reset synchronizers, so each reset drives its domain's clears directly and is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset asserts asynchronously into a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "the APB reset asserts asynchronously into a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_cfg_bus.acknowledge", "config_rst_n"]
+reason = "the APB request, the core acknowledge and the core running flag each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "held stable while the request is high, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bus.response_data"]
+reason = "held stable while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"

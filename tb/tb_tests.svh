@@ -72,6 +72,13 @@
     check_tile_counters();
   endtask
 
+  task automatic clear_cluster_status();
+    for (int c = 0; c < 4; c++) begin
+      apb_write(cluster_address(c, 'h100), 32'h1);
+      apb_check(cluster_address(c, 'h100), 32'h0, 32'h1, "cluster STATUS after write 1 to clear");
+    end
+  endtask
+
   function automatic real cycles_per_header();
     if (headers_out < 2)
       return 0.0;
@@ -92,7 +99,10 @@
     figure = cycles_per_header();
     $display("BENCH workload: %0d headers, s_axis_tready low for %0d cycles", headers_out, tready_low_cycles);
     $display("FIGURE cycles_per_header %0.2f", figure);
+    if (figure > 4.004 || headers_out < 2)
+      report_error($sformatf("the workload ran at %0.2f cycles per header; line rate is 4.00", figure));
     finish_case();
+    clear_cluster_status();
   endtask
 
   // stalls: egress TREADY patterns and ingress gaps
@@ -156,6 +166,7 @@
     run_case(ING_LIGHT, SINK_RANDOM, 100 * in_count + 20000);
     $display("BENCH malformed: %0d headers framed, %0d malformed, %0d misses", frames, malformed_count, miss_count);
     finish_case();
+    clear_cluster_status();
   endtask
 
   // budget: flow-state rows 120 to 127 over APB while the case runs at line rate
@@ -220,10 +231,7 @@
             for (int half = 0; half < 2; half++)
               apb_check(cluster_address(c, flow_word(m, row, half)), fs_row_shadow[c][m][row][32*half +: 32],
                         32'hFFFF_FFFF, "flow-state row after traffic");
-    for (int c = 0; c < 4; c++) begin
-      apb_write(cluster_address(c, 'h100), 32'h1);
-      apb_check(cluster_address(c, 'h100), 32'h0, 32'h1, "cluster STATUS after write 1 to clear");
-    end
+    clear_cluster_status();
   endtask
 
   `include "tb_regs.svh"

@@ -18,6 +18,9 @@ export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram7_2048x39.lef $(ASAP7_DIR)/lef/
   $(CLUSTER_VIEWS)/cgra_cluster.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(CLUSTER_VIEWS)/cgra_cluster_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/cgra_cluster_fast.lib
+# The cluster's own layout goes into the tile's GDS.
+CLUSTER_GDS ?= $(PROJECT_DIR)/build/flow/cgra_cluster/results/asap7/cgra_cluster/base/6_final.gds
+export ADDITIONAL_GDS = $(CLUSTER_GDS)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
