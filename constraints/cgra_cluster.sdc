@@ -24,7 +24,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # Hold at the SRAM inputs read up to 9 ps worse after extraction than at
   # global route, where the last repair runs. The flow keeps 10 ps more there.
-  set_clock_uncertainty -hold 18 [get_pins -hierarchical u_ram/clk]
+  set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+  set_clock_uncertainty -hold 18 $sram_clocks
 }
 
 # Port environment
