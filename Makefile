@@ -35,6 +35,14 @@ bench:
 mutants:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
 
+# Coverage at both levels, and mutants of the cluster, whose bench list takes
+# every passing run of the tile's bench. The tile's own mutants need every
+# run to pass, and the budget run is still open.
+coverage:
+	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/coverage
+	signoff run signoff/cgra_cluster.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff/cluster_function
+
 # Floorplan and scan targets of both placed levels, and the bad cases of our
 # own checks
 check: cluster-ci tile-place
@@ -44,8 +52,7 @@ check: cluster-ci tile-place
 	$(MAKE) --no-print-directory own-checks-test scan-shift-test reset-x-test
 
 # The CI stages in order, each with its time
-# Mutants join once every bench run passes; the budget run is still open.
-CI_STAGES = cases-check bench check
+CI_STAGES = cases-check coverage check
 ci:
 	for stage in $(CI_STAGES); do \
 	  start=$$(date +%s); \

@@ -153,6 +153,35 @@ its incremental checksum takes all eight PEs, and so does the checksum update
 after an ECN mark, so the per-flow counter (three PEs) runs in a context of
 its own. The testbench's sustained workload mixes these contexts at L = 16.
 
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen as of commit e1ae0b2, the change to eight compute PEs. The
+first full pass to GDS at both levels called for no RTL change, only flow and
+constraint fixes, and every later change to the RTL goes through the ECO
+process with its own sign-off configuration.
+
+The outlines follow from the starting utilization targets. The cluster's core
+holds its synthesized cells (5,200 um2, ABC's buffers included, because the
+repair after placement puts about as much back), the growth to scan flops
+(590 um2), the four SRAMs (2,809 um2) and the taps (about 40 um2). At 54% that
+is 15,998 um2, which at 0.96 height over width and whole row pairs gives a
+core of 129.114 x 124.200 um and, with a 0.54 um margin, a die of
+130.194 x 125.280 um (16,311 um2).
+
+The tile places the four clusters in two columns with a 12 um channel in each
+column, and sizes the spine between the columns for its own cells (12,238 um2
+with ABC's buffers), their scan growth (504 um2) and taps (about 454 um2) at
+52% beside the five SRAMs. The spine comes out 84.73 um wide, and the die
+346.19 x 263.79 um (91,323 um2), 1.31 to 1 with the long edge south.
+
+=======  ==================  ==========  ==============  =========
+Level    Die (um)            Area (um2)  Utilization     Placed at
+=======  ==================  ==========  ==============  =========
+Cluster  130.194 x 125.280   16,311      54%             53.9%
+Tile     346.19 x 263.79     91,323      52% (own area)  51.6%
+=======  ==================  ==========  ==============  =========
+
 Power
 -----
 

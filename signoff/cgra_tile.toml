@@ -24,34 +24,35 @@ gds = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/6_final.gds"
 lib = { slow = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_slow.lib", typical = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_typ.lib", fast = "build/flow/cgra_cluster/results/asap7/cgra_cluster/base/cgra_cluster_fast.lib" }
 
 # The SoC's bumps stand on a 40 um grid from the die origin, VDD and VSS in a
-# checkerboard. Each feeds its net's M9 strap at three points under its 16 um pad.
+# checkerboard. Each feeds its net's M9 strap at three points under its 16 um pad,
+# and the top row at 260 um at the two points that lie inside the die.
 [power]
 sources.VDD = [
   ["M9", 23.2, 14], ["M9", 23.2, 20], ["M9", 23.2, 26],
   ["M9", 23.2, 94], ["M9", 23.2, 100], ["M9", 23.2, 106],
   ["M9", 23.2, 174], ["M9", 23.2, 180], ["M9", 23.2, 186],
-  ["M9", 23.2, 254], ["M9", 23.2, 260], ["M9", 23.2, 266],
+  ["M9", 23.2, 254], ["M9", 23.2, 260],
   ["M9", 63.2, 54], ["M9", 63.2, 60], ["M9", 63.2, 66],
   ["M9", 63.2, 134], ["M9", 63.2, 140], ["M9", 63.2, 146],
   ["M9", 63.2, 214], ["M9", 63.2, 220], ["M9", 63.2, 226],
   ["M9", 103.2, 14], ["M9", 103.2, 20], ["M9", 103.2, 26],
   ["M9", 103.2, 94], ["M9", 103.2, 100], ["M9", 103.2, 106],
   ["M9", 103.2, 174], ["M9", 103.2, 180], ["M9", 103.2, 186],
-  ["M9", 103.2, 254], ["M9", 103.2, 260], ["M9", 103.2, 266],
+  ["M9", 103.2, 254], ["M9", 103.2, 260],
   ["M9", 143.2, 54], ["M9", 143.2, 60], ["M9", 143.2, 66],
   ["M9", 143.2, 134], ["M9", 143.2, 140], ["M9", 143.2, 146],
   ["M9", 143.2, 214], ["M9", 143.2, 220], ["M9", 143.2, 226],
   ["M9", 183.2, 14], ["M9", 183.2, 20], ["M9", 183.2, 26],
   ["M9", 183.2, 94], ["M9", 183.2, 100], ["M9", 183.2, 106],
   ["M9", 183.2, 174], ["M9", 183.2, 180], ["M9", 183.2, 186],
-  ["M9", 183.2, 254], ["M9", 183.2, 260], ["M9", 183.2, 266],
+  ["M9", 183.2, 254], ["M9", 183.2, 260],
   ["M9", 223.2, 54], ["M9", 223.2, 60], ["M9", 223.2, 66],
   ["M9", 223.2, 134], ["M9", 223.2, 140], ["M9", 223.2, 146],
   ["M9", 223.2, 214], ["M9", 223.2, 220], ["M9", 223.2, 226],
   ["M9", 263.2, 14], ["M9", 263.2, 20], ["M9", 263.2, 26],
   ["M9", 263.2, 94], ["M9", 263.2, 100], ["M9", 263.2, 106],
   ["M9", 263.2, 174], ["M9", 263.2, 180], ["M9", 263.2, 186],
-  ["M9", 263.2, 254], ["M9", 263.2, 260], ["M9", 263.2, 266],
+  ["M9", 263.2, 254], ["M9", 263.2, 260],
   ["M9", 303.2, 54], ["M9", 303.2, 60], ["M9", 303.2, 66],
   ["M9", 303.2, 134], ["M9", 303.2, 140], ["M9", 303.2, 146],
   ["M9", 303.2, 214], ["M9", 303.2, 220], ["M9", 303.2, 226],
@@ -63,28 +64,28 @@ sources.VSS = [
   ["M9", 55.2, 14], ["M9", 55.2, 20], ["M9", 55.2, 26],
   ["M9", 55.2, 94], ["M9", 55.2, 100], ["M9", 55.2, 106],
   ["M9", 55.2, 174], ["M9", 55.2, 180], ["M9", 55.2, 186],
-  ["M9", 55.2, 254], ["M9", 55.2, 260], ["M9", 55.2, 266],
+  ["M9", 55.2, 254], ["M9", 55.2, 260],
   ["M9", 95.2, 54], ["M9", 95.2, 60], ["M9", 95.2, 66],
   ["M9", 95.2, 134], ["M9", 95.2, 140], ["M9", 95.2, 146],
   ["M9", 95.2, 214], ["M9", 95.2, 220], ["M9", 95.2, 226],
   ["M9", 135.2, 14], ["M9", 135.2, 20], ["M9", 135.2, 26],
   ["M9", 135.2, 94], ["M9", 135.2, 100], ["M9", 135.2, 106],
   ["M9", 135.2, 174], ["M9", 135.2, 180], ["M9", 135.2, 186],
-  ["M9", 135.2, 254], ["M9", 135.2, 260], ["M9", 135.2, 266],
+  ["M9", 135.2, 254], ["M9", 135.2, 260],
   ["M9", 175.2, 54], ["M9", 175.2, 60], ["M9", 175.2, 66],
   ["M9", 175.2, 134], ["M9", 175.2, 140], ["M9", 175.2, 146],
   ["M9", 175.2, 214], ["M9", 175.2, 220], ["M9", 175.2, 226],
   ["M9", 215.2, 14], ["M9", 215.2, 20], ["M9", 215.2, 26],
   ["M9", 215.2, 94], ["M9", 215.2, 100], ["M9", 215.2, 106],
   ["M9", 215.2, 174], ["M9", 215.2, 180], ["M9", 215.2, 186],
-  ["M9", 215.2, 254], ["M9", 215.2, 260], ["M9", 215.2, 266],
+  ["M9", 215.2, 254], ["M9", 215.2, 260],
   ["M9", 255.2, 54], ["M9", 255.2, 60], ["M9", 255.2, 66],
   ["M9", 255.2, 134], ["M9", 255.2, 140], ["M9", 255.2, 146],
   ["M9", 255.2, 214], ["M9", 255.2, 220], ["M9", 255.2, 226],
   ["M9", 295.2, 14], ["M9", 295.2, 20], ["M9", 295.2, 26],
   ["M9", 295.2, 94], ["M9", 295.2, 100], ["M9", 295.2, 106],
   ["M9", 295.2, 174], ["M9", 295.2, 180], ["M9", 295.2, 186],
-  ["M9", 295.2, 254], ["M9", 295.2, 260], ["M9", 295.2, 266],
+  ["M9", 295.2, 254], ["M9", 295.2, 260],
 ]
 
 [[mode]]
