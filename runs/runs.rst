@@ -80,3 +80,33 @@ abstract are estimates.
      - not routed
      - 23,876 cells, die 346.2 x 263.8 um (1.31 to 1), 51.6% of its own area
      - tile_n8_place.rst
+   * - cluster_n8_route
+     - cgra_cluster, N_CPE = 8, d7dcfdf
+     - clock tree, routing, GDS, whole sign-off (SIGNOFF FAIL, misses listed)
+     - +68.7 (sign-off)
+     - 0
+     - -5.5 (sign-off, 9 endpoints)
+     - 0
+     - 1 router marker (M1)
+     - 47,342 cells, die 130.2 x 125.3 um, 58% after routing
+     - cluster_n8_route.rst
+   * - tile_n8_route
+     - cgra_tile on the routed cluster views, bbfdd32
+     - clock tree, routing, GDS, whole sign-off (misses listed)
+     - -78 (sign-off, scan_in paths); +40.9 (flow SDC)
+     - -171
+     - -8.1 func, -13.0 shift (sign-off)
+     - 0
+     - 1 router marker (M2)
+     - 33,245 cells, die 346.2 x 263.8 um
+     - tile_n8_route.rst
+   * - coverage_without_budget
+     - cgra_tile RTL, bench without the budget run (scratch configuration, not committed), 4a41cdc
+     - coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - coverage 100% lines, 99.7% branches; mutants 30/30 and 18/20 (default draw), 27/30 and 18/20 (seed 2)
+     - this table
