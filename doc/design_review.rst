@@ -97,7 +97,10 @@ Plan findings
      - The cluster SDC gives every port a minimum delay that keeps 25 ps of
        hold margin on each side, and the cluster run pads its side once.
      - Flat timing at FF across both levels with each copy's parasitics
-       (script, planned with the routed databases).
+       (scripts/flat_timing.py). On the first routed pass the paths out of
+       u_cluster0 and u_cluster3 miss hold by up to 21 ps (194 endpoints),
+       because the tile's tree clocks its registers 30 to 65 ps after the
+       clusters' at FF. Open in signoff/pending (flat_timing).
    * - R10
      - Stacking the flow table (166.6 um) and a header SRAM (84 um) needs
        250.6 um in a 242 um die.
@@ -149,7 +152,9 @@ Further findings
      - high
      - The tile's IR analysis loads each cluster instance with the total power
        of the cluster's own analysis, drawn at its M6 supply pins.
-     - Tile IR-drop run (planned with the routed databases).
+     - Tile IR-drop run. Sign-off loads each cluster instance with its own
+       run's power (19.56 mW on the workload), which the first routed pass
+       showed. The drop figure waits for feed points inside the die.
    * - F5
      - The reset synchronizer output falls at any time relative to
        ``apb_clk``. If it feeds synchronous resets directly, the address flops

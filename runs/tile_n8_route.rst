@@ -84,6 +84,37 @@ LVS (traced), macros and power. The misses, each in signoff/pending:
 * The first IR run failed on feed points at y = 266 um, above the die of the
   eight-PE tile; that row is now two points a bump.
 
+Our own checks
+--------------
+
+``make own-checks`` on both routed databases: SLVT 0% in the cluster and
+1.3% in the tile; utilization 57.9% and 55.0% after routing (53.9% and 51.6%
+placed); clock-path slew at most 93.9 ps in the cluster and 176.5 ps in the
+tile (at the cluster clock pins), with no limit in the SDC. The clock-tree
+report shows the balance against the clusters overshooting: the tile's
+registers sit at 710 to 768 ps at SS, while the clusters' registers see the
+trunk (303 to 350 ps) plus their own 264 to 387 ps, so the tile is 71 to
+118 ps late at SS and 32 to 65 ps late at FF. The tree builder balanced to the
+insertion delay that the clusters' Liberty views state, which sits above the
+mean register arrival inside the cluster.
+
+Flat timing (both netlists, each copy's SPEF, 222,609 cells, every net
+annotated) then finds what review finding R9 feared:
+
+======  ======  =====  ========  =========  ====================================
+Mode    Corner  Check  WNS (ps)  TNS (ps)   Across the cluster edges
+======  ======  =====  ========  =========  ====================================
+func    slow    setup  -66.2     -173.0     -66.2, into u_cluster1 and u_cluster3
+func    fast    hold   -46.6     -6,328.1   -21.1, 194 endpoints out of u_cluster0, u_cluster3
+shift   slow    setup  +965.4    0          +8,757.8
+shift   fast    hold   -62.7     -6,390.8   -21.1
+======  ======  =====  ========  =========  ====================================
+
+The fix for the next pass is to balance the tile's registers to the mean
+register arrival inside the cluster rather than to the views' insertion
+figure. The scan shift simulation passed on the cluster's final netlist
+(6 chains, 1,348 flops at most, no wrong bit).
+
 Not run again on this database: the route with the margins that
 cluster_n8_route added before routing. An accidental rerun of global routing
 from the new margins replaced 5_1_grt.odb in the work area, and its detailed
