@@ -112,8 +112,13 @@ shift   fast    hold   -62.7     -6,390.8   -21.1
 
 The fix for the next pass is to balance the tile's registers to the mean
 register arrival inside the cluster rather than to the views' insertion
-figure. The scan shift simulation passed on the cluster's final netlist
-(6 chains, 1,348 flops at most, no wrong bit).
+figure.
+
+``make sim-checks`` passed: the scan shift simulation through every chain of
+both final netlists (6 chains in the cluster, 31 at the tile with the
+clusters' 24 reached through its pins, at most 1,348 flops, no wrong bit),
+and the four-state reset simulation in Icarus at both levels, on the
+netlists and the RTL. Each check rejected its bad cases first.
 
 Not run again on this database: the route with the margins that
 cluster_n8_route added before routing. An accidental rerun of global routing

@@ -44,6 +44,9 @@ from the whole runs on those databases; every miss stands in
 | IR drop | 0.8% cluster, 2.2% top | cluster passes its 0.8%; tile not measured (feed points fixed after the run) | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster bars met; tile 30/30 and 18/20 without the budget run | sign-off, coverage_without_budget |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup -66.2 ps, hold -46.6 ps; 194 paths out of two clusters miss hold by up to 21 ps | scripts/flat_timing.py, tile_n8_route |
 | Sign-off | SIGNOFF PASS at both levels | not signed off: misses in signoff/pending | `make signoff` |
 
 ## Use
