@@ -82,7 +82,9 @@ LVS (traced), macros and power. The misses, each in signoff/pending:
 * One router marker, and the budget run of the bench in bench, gatesim,
   coverage and mutants.
 * The first IR run failed on feed points at y = 266 um, above the die of the
-  eight-PE tile; that row is now two points a bump.
+  eight-PE tile. With that row at two points a bump, the second whole run
+  measured 1.27% on both rails at TT, with each cluster at 19.56 mW (the
+  cluster's own grid dropped 0.12%).
 
 Our own checks
 --------------

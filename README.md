@@ -41,7 +41,7 @@ from the whole runs on those databases; every miss stands in
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
 | SLVT share | at most 25% per level | 0% cluster, 1.3% tile | scripts/slvt_share.py |
 | Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py |
-| IR drop | 0.8% cluster, 2.2% top | cluster passes its 0.8%; tile not measured (feed points fixed after the run) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.12% cluster, 1.27% tile with each cluster's 19.56 mW, 1.39% together | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster bars met; tile 30/30 and 18/20 without the budget run | sign-off, coverage_without_budget |
 | Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py |
