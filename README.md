@@ -24,8 +24,12 @@ trees, routing, the cluster's views and `signoff run` whole at both levels.
 Neither level is signed off. RTL freeze is declared at commit e1ae0b2 (doc/plan.rst,
 Outline and RTL freeze). The routed figures come from the runs cluster_n8_route
 (commit d7dcfdf) and tile_n8_route (commit bbfdd32), and the sign-off lines
-from the whole runs on those databases; every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+from the whole runs on those databases: SIGNOFF OPEN for `cgra_cluster` (24
+checks passed; open: routing, slack, electrical) and SIGNOFF OPEN for
+`cgra_tile` (21 passed; open: bench, coverage, mutants, gatesim, routing,
+slack, electrical, levels). Every miss stands in
+[signoff/pending](signoff/pending) with its figure, and runs/signoff.csv holds
+the recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
