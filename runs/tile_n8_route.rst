@@ -126,3 +126,12 @@ Not run again on this database: the route with the margins that
 cluster_n8_route added before routing. An accidental rerun of global routing
 from the new margins replaced 5_1_grt.odb in the work area, and its detailed
 routing was stopped, so that file no longer matches the routed database.
+
+Two clean-clone CI runs after this pass (commits 7ac56ec and 1e0cbd4) failed
+the floorplan check on one egress flop in the channel between two clusters
+(``u_egress/data_pin[284]``, 0.54 um into it). The clone builds the tile on
+early cluster views, so its placement differs from this run's. Clearing the
+channels before legalization was not enough, because improve_placement
+moved the flop back afterwards, so the clearing now also runs after it
+(commit d631e1a). On the failing clone's database it moved the flop out and
+legalized in one round.
