@@ -8,6 +8,9 @@ KEEP_DATES := $(shell python3 flow/common/keep_dates.py && echo done)
 # here rather than taken from the machine or the environment. signoff takes it
 # too, since it would otherwise use every core.
 FLOW_THREADS := 6
+# Detailed routing is most of a run and takes more threads; its result is
+# fixed at a fixed count as well.
+ROUTE_THREADS := 8
 CELLS_DIR = build/cells
 CLUSTER_WORK = build/flow/cgra_cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/cgra_cluster/base
@@ -96,7 +99,7 @@ cluster-grt: cluster-cts
 	$(CLUSTER_ORFS) grt
 
 cluster-final: cluster-grt
-	$(CLUSTER_ORFS) finish
+	$(CLUSTER_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 cluster-final-report:
 	REPORT_ODB=$(CURDIR)/$(CLUSTER_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.sdc \
@@ -106,10 +109,11 @@ cluster-final-report:
 cluster-final-audit: $(CELLS_DIR)/approved.txt
 	python3 scripts/audit_cells.py $(CLUSTER_RESULTS)/6_final.v $(addprefix --macro ,$(CLUSTER_MACROS))
 
-# Views for the tile: the abstract, and Liberty for each corner in a session
-# of its own, since with several corners loaded every view gets the slow
-# clock to output.
-CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_RESULTS)/,cgra_cluster.lef cgra_cluster_slow.lib cgra_cluster_typ.lib cgra_cluster_fast.lib)
+# Views for the tile: the abstract, Liberty for each corner in a session of
+# its own, since with several corners loaded every view gets the slow clock
+# to output, and the boundary registers' clock latency at each corner.
+CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_RESULTS)/,cgra_cluster.lef cgra_cluster_slow.lib cgra_cluster_typ.lib cgra_cluster_fast.lib \
+	cgra_cluster_slow.latency cgra_cluster_typ.latency cgra_cluster_fast.latency)
 cluster-views: $(CLUSTER_VIEW_FILES)
 $(CLUSTER_VIEW_FILES): $(CLUSTER_FINAL_ODB) flow/cgra_cluster/views.tcl
 	for corner in slow typ fast; do \

@@ -87,7 +87,7 @@ tile-grt: tile-cts
 	$(TILE_ORFS) grt
 
 tile-final: tile-grt
-	$(TILE_ORFS) finish
+	$(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 tile-final-report:
 	REPORT_ODB=$(CURDIR)/$(TILE_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(TILE_RESULTS)/6_final.sdc \

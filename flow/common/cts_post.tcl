@@ -29,6 +29,14 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# A level with hardened blocks balances its tree against them (CTS_BALANCE_TCL)
+# and reads the SDC once more, since the mean register arrival moved.
+if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
+  source $::env(CTS_BALANCE_TCL)
+  source $::env(PROJECT_SDC)
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
