@@ -61,13 +61,20 @@ ci:
 	done
 
 # Both levels from the checkout to GDS, sign-off of each, and our own checks
-# of the final layouts. It takes hours and runs outside CI. Every step runs
-# even where an earlier check failed, and make fails at the end if any did.
-SIGNOFF_BUILD = cluster-final cluster-final-audit cluster-views tile-final tile-final-audit
-SIGNOFF_CHECKS = cluster-signoff tile-signoff own-checks-test own-checks sim-checks
+# of the final layouts. It takes hours and runs outside CI. The cluster's
+# sign-off runs beside the tile's build, and the tile's beside our own checks.
+# Every step runs even where an earlier check failed, and make fails at the
+# end if any did.
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory cluster-final cluster-final-audit cluster-views
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-tile-build cluster-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k tile-signoff own-checks-test own-checks sim-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-tile-build
+signoff-tile-build:
+	$(MAKE) --no-print-directory tile-final tile-final-audit
 
 clean:
 	rm -rf build/*

@@ -18,23 +18,40 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128}]
 
 # Test mode
-# Sign-off holds scan off in this mode. The flow leaves scan_en free, so that
-# shift paths are timed and get hold repair at this period. test_mode stays
-# at 0 in the flow too, because it switches the reset synchronizers to bypass.
+# Sign-off holds scan and test off in this mode. The flow leaves scan_en
+# free, so that shift paths are timed and get hold repair at this period.
+# test_mode puts the reset synchronizers in bypass for shift. The flow holds
+# it at 0 through placement, where with it free the timing-driven global
+# placement of this tile diverged (GPL-0305), and frees it once the tree is
+# built, so that the repairs after the tree buffer its net and time the path
+# from rst_n through the bypass, which the shift mode of sign-off checks.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 } else {
-  # scan_en is timed against clk here, and its paths into the APB chain have
-  # no common edge with apb_clk at these periods. The shift mode times them.
-  set_false_path -from [get_ports scan_en] -to [all_registers -clock apb_clk]
-  # Setup from the scan ports counts only in shift mode, at 10 ns, where the
-  # shift SDC times it. At the clk period the enable's tree inside each
-  # cluster alone takes about 525 ps of the cycle, and repair would chase
-  # about 470 ps that no mode has. Hold stays timed here for repair.
-  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_case_analysis [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  # scan_en and test_mode are timed against clk here, and their paths into
+  # the APB domain have no common edge with apb_clk at these periods. The
+  # shift mode times scan_en's, and test_mode is static in every mode.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [all_registers -clock apb_clk]
+  # Setup from scan_en counts only in shift mode, at 10 ns, where the shift
+  # SDC times it. At the clk period the enable's tree inside each cluster
+  # alone takes about 525 ps of the cycle, and repair would chase about
+  # 470 ps that no mode has. Hold stays timed here for repair. The scan_in
+  # ports stay timed for setup, since the functional mode of sign-off times
+  # them into the clusters' scan inputs at this period.
+  set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]
+  # Hold at the SRAM inputs read up to 9 ps worse after extraction than at
+  # global route in the cluster, where the last repair runs. The flow keeps
+  # 10 ps more there, as the cluster's does.
+  set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold 18 $sram_clocks
 }
-set_case_analysis 0 [get_ports test_mode]
 
 # Port environment
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}]

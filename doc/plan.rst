@@ -117,12 +117,22 @@ M5 and above. The SRAM clock pins are taken off the clock net before the tree
 is built and joined to the leaf net of the nearest flop afterwards. Left on
 the net, they would get a macro tree of their own and be clocked well ahead of
 the flops that feed them, which costs hold buffers on every SRAM input. In the
-tile the four cluster clock pins form the macro tree, and the tree builder
-balances the tile's register tree against the insertion delay in the
-clusters' timing views with a string of delay buffers at its root. Port
-budgets at both levels count from the mean register arrival, which the SDC
-reads again once the tree is built, so the insertion delay of either level
-does not eat into the budget across the boundary.
+tile the four cluster clock pins and the tile's clock gates form the macro
+tree, and the tree builder balances the tile's register tree against the
+``max_clock_tree_path`` of the clusters' timing views with strings of delay
+buffers. That figure is the latest register inside a cluster, while the
+registers at the cluster's ports sit earlier: at SS their mean latency is
+315.8 ps against 387 ps (views of cluster_n8_route). Balanced to the view,
+the tile's registers were 71 to 118 ps late against the clusters' at SS, and
+flat timing found hold misses on paths out of the clusters (tile_n8_route).
+The cluster's view run therefore also writes the mean clock latency of its
+boundary registers at each corner, and after the tree the tile's flow delays
+each cluster clock pin with BUFx12 buffers at its driver until that mean,
+added to the pin's arrival, comes within half a buffer of the mean latency of
+the tile's registers at SS (flow/cgra_tile/cts_balance.tcl). Port budgets at
+both levels count from the mean register arrival, which the SDC reads again
+once the tree is built, so the insertion delay of either level does not eat
+into the budget across the boundary.
 
 Scan
 ----

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cluster views for the tile: LEF and slow, typical and fast Liberty, in the work area's results.
+# Cluster views for the tile: LEF, slow, typical and fast Liberty and the boundary latencies, in the work area's results.
 #
 # The cluster run's own abstract is taken when it exists. Until then we make
 # an early one from the cluster's latest database with ORFS's
@@ -58,6 +58,12 @@ mkdir -p "$views"
 if [ "${source_kind:-}" ]; then
   for name in "${views_made[@]}"; do
     cp "$cluster_results/$name" "$views"/
+  done
+  # The boundary latencies that the tile's tree balances to (cts_balance.tcl)
+  for corner in slow typ fast; do
+    if [ -f "$cluster_results/cgra_cluster_$corner.latency" ]; then
+      cp "$cluster_results/cgra_cluster_$corner.latency" "$views"/
+    fi
   done
   echo "cluster views: copied $source_kind"
   exit 0

@@ -9,7 +9,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cgra_tile.sdc
 
 # The hardened cluster comes in as its abstract and Liberty views (tile.mk
 # points CLUSTER_VIEWS at them), so its own RTL stays out of the synthesis.
-CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/flow/cgra_cluster/results/asap7/cgra_cluster/base
+export CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/flow/cgra_cluster/results/asap7/cgra_cluster/base
 export VERILOG_FILES := $(shell python3 $(TILE_DIR)/tile_sources.py)
 
 # SRAMs and the cluster
@@ -67,6 +67,11 @@ export SCAN_KEEP_MASTERS = DFFASRHQNx1
 # The flops after each reset synchronizer sample its asynchronously asserted
 # output, so they count as first stages too.
 export SCAN_NO_CHAIN_END = *_sync*stage1* *stage1_n*
+
+# Clock tree
+# The tile's registers are balanced to the clusters' boundary registers,
+# which the cluster's views run measured (cts_balance.tcl).
+export CTS_BALANCE_TCL = $(TILE_DIR)/cts_balance.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
