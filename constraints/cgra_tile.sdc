@@ -51,6 +51,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # 10 ps more there, as the cluster's does.
   set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
   set_clock_uncertainty -hold 18 $sram_clocks
+  # Hold on the paths out of the clusters read up to 17.5 ps worse in flat
+  # timing than in the tile's timing on the clusters' views, where the flow
+  # repairs it (run tile_n8_balance). The flow keeps 20 ps more hold at the
+  # tile registers that take a cluster output, the port registers named
+  # *_pin in dispatch, egress and the configuration bus.
+  set cluster_output_clocks [get_pins -of_objects [get_cells -hierarchical *_pin*] -filter "name == CLK"]
+  set_clock_uncertainty -hold 28 $cluster_output_clocks
 }
 
 # Port environment
