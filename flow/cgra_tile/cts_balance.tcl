@@ -6,7 +6,7 @@
 # the tile's, sit about 70 to 120 ps (SS) earlier than that, so every path out
 # of a cluster lost that much hold and every path into one that much setup
 # (runs/tile_n8_route.rst). We delay each cluster's clock pin here, one
-# clock buffer at a time at the pin's driver, until the mean latency of its
+# clock buffer at a time in front of the pin, until the mean latency of its
 # boundary registers (the pin's arrival plus the latency that the view's run
 # measured, cgra_cluster_CORNER.latency) comes as near the tile's mean
 # register latency as a buffer allows, at whichever of the slow and fast
@@ -78,6 +78,36 @@ namespace eval ::tile_balance {
     return $arrivals
   }
 
+  # {x y} in um, a few um outside the cluster's edge in front of its clock
+  # pin. The buffers stand there, so the long wire from the tree stays with
+  # the tree's own driver and the last buffer drives only a few um. Placed at
+  # that driver instead, the last buffer drove the long wire, which routed at
+  # up to 383 ps of slew at the pin.
+  proc pin_outside {inst iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "cts_balance: [$inst getName]/clk has no pin shape"
+    }
+    set box [$inst getBBox]
+    set offset [expr {3 * $dbu}]
+    set west [expr {$x - [$box xMin]}]
+    set east [expr {[$box xMax] - $x}]
+    set south [expr {$y - [$box yMin]}]
+    set north [expr {[$box yMax] - $y}]
+    set nearest [tcl::mathfunc::min $west $east $south $north]
+    if {$nearest == $west} {
+      set x [expr {[$box xMin] - $offset}]
+    } elseif {$nearest == $east} {
+      set x [expr {[$box xMax] + $offset}]
+    } elseif {$nearest == $south} {
+      set y [expr {[$box yMin] - $offset}]
+    } else {
+      set y [expr {[$box yMax] + $offset}]
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
   proc run {} {
     variable buffer
     variable corners
@@ -139,18 +169,13 @@ namespace eval ::tile_balance {
         if {$predicted >= $cost} {
           continue
         }
-        set iterm [[$block findInst $name] findITerm clk]
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm clk]
         set net [$iterm getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-          error "cts_balance: $name/clk has no driver"
-        }
-        lassign [[$driver getInst] getLocation] x y
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        lassign [pin_outside $inst $iterm] x y
         set tag "clkbal_${name}_$round"
         insert_buffer -net [$net getName] -load_pins [get_pins $name/clk] -buffer_cell $buffer \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name $tag -net_name $tag
+          -location [list $x $y] -buffer_name $tag -net_name $tag
         foreach new_net [$block getNets] {
           if {[string match "${tag}*" [$new_net getName]]} {
             $new_net setSigType CLOCK
