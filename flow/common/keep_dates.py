@@ -42,7 +42,11 @@ def main():
         else:
             record[key] = {"sha256": digest, "mtime_ns": path.stat().st_mtime_ns}
     RECORD.parent.mkdir(parents=True, exist_ok=True)
-    RECORD.write_text(json.dumps(record, indent=1, sort_keys=True))
+    # make signoff runs several makes at once: each writes its own file and
+    # moves it into place, so none reads a half-written record.
+    scratch = RECORD.with_name("%s.%d" % (RECORD.name, os.getpid()))
+    scratch.write_text(json.dumps(record, indent=1, sort_keys=True))
+    os.replace(scratch, RECORD)
     if restored:
         print("keep_dates: %d unchanged inputs given their recorded dates" % restored, file=sys.stderr)
 
