@@ -60,20 +60,21 @@ ci:
 	  echo "ci: $$stage passed in $$(( $$(date +%s) - start )) s"; \
 	done
 
-# Both levels from the checkout to GDS, sign-off of each, and our own checks
-# of the final layouts. It takes hours and runs outside CI. The cluster's
-# sign-off runs in the background beside the tile's build, and the tile's
-# beside our own checks; the flow's make is not safe with -j, so no step
-# passes it on. Every step runs even where an earlier check failed, and make
-# fails at the end if any did.
+# Both levels from the checkout to GDS, sign-off of each, which writes its
+# figures to runs/signoff.csv, and our own checks of the final layouts. It
+# takes hours and runs outside CI. The cluster's sign-off runs in the
+# background beside the tile's build, and the tile's beside our own checks;
+# the flow's make is not safe with -j, so no step passes it on. Every step
+# runs even where an earlier check failed, and make fails at the end if any
+# did.
 signoff:
 	$(MAKE) --no-print-directory cluster-final cluster-final-audit cluster-views
 	status=0; \
-	$(MAKE) --no-print-directory cluster-signoff & cluster=$$!; \
+	$(MAKE) --no-print-directory cluster-signoff SIGNOFF_RECORD=--record & cluster=$$!; \
 	$(MAKE) --no-print-directory tile-final || status=1; \
 	$(MAKE) --no-print-directory tile-final-audit || status=1; \
 	wait $$cluster || status=1; \
-	$(MAKE) --no-print-directory tile-signoff & tile=$$!; \
+	$(MAKE) --no-print-directory tile-signoff SIGNOFF_RECORD=--record & tile=$$!; \
 	for check in own-checks-test own-checks sim-checks; do \
 	  $(MAKE) --no-print-directory -k $$check || status=1; \
 	done; \

@@ -121,8 +121,11 @@ $(CLUSTER_VIEW_FILES): $(CLUSTER_FINAL_ODB) flow/cgra_cluster/views.tcl
 	    run RUN_SCRIPT=$(CURDIR)/flow/cgra_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
+# make signoff passes SIGNOFF_RECORD = --record, which writes the run's figures
+# to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 cluster-signoff:
-	signoff run signoff/cgra_cluster.toml -j $(FLOW_THREADS) --out build/signoff/cgra_cluster
+	signoff run signoff/cgra_cluster.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD) --out build/signoff/cgra_cluster
 
 # CI: the audit's self-test, the flow through placement with its checks, and early sign-off
 cluster-ci: cells-audit-test cluster-place cluster-audit cluster-early

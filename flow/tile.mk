@@ -98,7 +98,7 @@ tile-final-audit: $(CELLS_DIR)/approved.txt
 	python3 scripts/audit_cells.py $(TILE_RESULTS)/6_final.v $(addprefix --macro ,$(TILE_MACROS))
 
 tile-signoff:
-	signoff run signoff/cgra_tile.toml -j $(FLOW_THREADS) --out build/signoff/cgra_tile
+	signoff run signoff/cgra_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD) --out build/signoff/cgra_tile
 
 # Layout picture of the placed tile
 TILE_OBJECTS = $(TILE_WORK)/objects/asap7/cgra_tile/base
