@@ -100,7 +100,12 @@ Plan findings
        (scripts/flat_timing.py). On the first routed pass the paths out of
        u_cluster0 and u_cluster3 miss hold by up to 21 ps (194 endpoints),
        because the tile's tree clocks its registers 30 to 65 ps after the
-       clusters' at FF. Open in signoff/pending (flat_timing).
+       clusters' at FF (F12). With the balance of F12 the test run
+       tile_n8_balance still missed by up to 13.5 ps on 123 paths out of the
+       clusters, which the flow SDC now covers with 20 ps more hold at the
+       tile's port registers. On the second full pass (signoff_pass2) two
+       paths out of u_cluster0 miss by up to 2.9 ps. Open in
+       signoff/pending (flat_timing).
    * - R10
      - Stacking the flow table (166.6 um) and a header SRAM (84 um) needs
        250.6 um in a 242 um die.
@@ -220,3 +225,21 @@ Further findings
        the limit is the port sharing at L = 16 and the header-buffer window.
        Open.
      - ``budget`` (open; record bench_budget_outbox_window).
+   * - F12
+     - The tile's tree builder balances its registers to each cluster clock
+       pin plus the view's ``max_clock_tree_path``, the latest register inside
+       the cluster. The cluster's port registers sit 72 ps (SS) and 36 ps (FF)
+       earlier on average, so every path out of a cluster loses that much
+       hold and every path into one that much setup.
+     - high
+     - The cluster's view run writes the mean clock latency of its boundary
+       registers at each corner; after the tree the tile's flow delays each
+       cluster clock pin with buffers until that mean meets the tile's mean
+       register latency at the worse corner (flow/cgra_tile/cts_balance.tcl).
+     - Clock-tree report and flat timing (scripts/clock_tree_report.py,
+       scripts/flat_timing.py): on tile_n8_balance the clusters sat within
+       -8.8 to +9.1 ps of the tile at SS (71 to 118 late before), and flat
+       setup went from -66.2 to +35.5 ps. On signoff_pass2 the routed wires
+       to two cluster pins came out slower than the estimate, for -18.2 to
+       +52.7 ps at SS; the balance is to be measured again after global
+       routing.

@@ -100,6 +100,26 @@ abstract are estimates.
      - 1 router marker (M2)
      - 33,245 cells, die 346.2 x 263.8 um
      - tile_n8_route.rst
+   * - tile_n8_balance
+     - cgra_tile on the routed cluster views, scratch work area, 3d35c1d
+     - clock tree with the balance, routing, GDS; flat timing and clock-tree report
+     - +10.5 (flow, after global routing); flat +35.5
+     - 0
+     - +4.0 (flow); flat -16.4, -13.5 across the cluster edges
+     - 0
+     - 0 router violations
+     - 17 balance buffers, 2,864 + 868 hold buffers
+     - tile_n8_balance.rst
+   * - signoff_pass2
+     - both levels, make signoff on a clean clone (cluster fd0e1aa, tile 1c5b8a1)
+     - both levels to GDS, whole sign-off at each, own checks
+     - cluster +37.1, tile -5.7 (sign-off); flat -35.7
+     - tile -5.7
+     - cluster -1.8 (TT), tile -10.9 (sign-off); flat -10.9
+     - 0 at both levels
+     - cluster 2 router markers (M1); tile 0 router markers, 1 M3 marker in sign-off
+     - cluster 47,830 cells at 58.2%; tile 35,191 cells, 55.8% of its own area
+     - signoff_pass2.rst
    * - coverage_without_budget
      - cgra_tile RTL, bench without the budget run (scratch configuration, not committed), 4a41cdc
      - coverage and mutants

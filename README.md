@@ -10,7 +10,7 @@ four memory PEs (a 256x64 SRAM each) and a 16-port Benes switch, and the
 tile returns it with 32 bits of action metadata on a second 256-bit stream.
 Configuration arrives over APB.
 
-![Routed tile: four clusters in two columns around the spine](runs/tile_n8_route.png)
+![Routed tile of the second pass: four clusters in two columns around the spine](runs/signoff_pass2_tile.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking, derived sizes and the outline is
@@ -19,38 +19,40 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
-First full pass: both levels at N_CPE = 8 from RTL to GDS, with the clock
-trees, routing, the cluster's views and `signoff run` whole at both levels.
-Neither level is signed off. RTL freeze is declared at commit e1ae0b2 (doc/plan.rst,
-Outline and RTL freeze). The routed figures come from the runs cluster_n8_route
-(commit d7dcfdf) and tile_n8_route (commit bbfdd32), and the sign-off lines
-from the whole runs on those databases: SIGNOFF OPEN for `cgra_cluster` (24
-checks passed; open: routing, slack, electrical) and SIGNOFF OPEN for
-`cgra_tile` (21 passed; open: bench, coverage, mutants, gatesim, routing,
-slack, electrical, levels). Every miss stands in
-[signoff/pending](signoff/pending) with its figure, and runs/signoff.csv holds
-the recorded figures.
+Second full pass: `make signoff` on a clean clone rebuilt both levels at
+N_CPE = 8 from RTL to GDS, ran `signoff run` whole at each and our own checks
+of the final layouts (record runs/signoff_pass2.rst; cluster built at commit
+fd0e1aa, tile and checks at 1c5b8a1, no cluster input changed between them).
+Neither level is signed off. `cgra_cluster` is SIGNOFF OPEN (25 checks
+passed; open: routing, two M1 router markers, and slack, hold at most 1.8 ps
+short on two scan inputs). `cgra_tile` was SIGNOFF FAIL in `make signoff`
+(19 passed) and SIGNOFF OPEN in the recording run on the same database once
+its new misses stood in the pending list (signoff_pass2). RTL freeze is
+declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every miss
+stands in [signoff/pending](signoff/pending) with its figure, and
+runs/signoff.csv holds the recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
-| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +68.7 ps; hold -5.5 ps on 9 endpoints | cluster_n8_route, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup -78 ps on 6 scan_in paths in func mode; hold -8.1 ps (func), -13.0 ps (shift) | tile_n8_route, sign-off |
-| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 47,342 routed) | cluster_n8_place, cluster_n8_route |
-| Instances of the top | about 12,000 | 33,245 routed (four cluster copies and five SRAMs among them) | tile_n8_route |
-| Cluster utilization | 54% at the start | 53.9% placed, 57.9% routed | scripts/utilization.py |
-| Top utilization | 52% at the start | 51.6% placed, 55.0% routed, of its own area | scripts/utilization.py |
-| Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | tile_n8_route |
+| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +37.1 ps; hold -1.8 ps (TT), -0.8 ps (FF) on 1 or 2 scan inputs | signoff_pass2, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup -5.7 ps (one scan_out path in func mode); hold -10.9 ps on 32 ingress skid-row inputs | signoff_pass2, sign-off |
+| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 47,830 routed) | cluster_n8_place, signoff_pass2 |
+| Instances of the top | about 12,000 | 35,191 routed (four cluster copies and five SRAMs among them) | signoff_pass2 |
+| Cluster utilization | 54% at the start | 53.9% placed, 58.2% routed | scripts/utilization.py, signoff_pass2 |
+| Top utilization | 52% at the start | 51.6% placed, 55.8% routed, of its own area | scripts/utilization.py, signoff_pass2 |
+| Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster, 1.3% tile | scripts/slvt_share.py |
-| Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.12% cluster, 1.27% tile with each cluster's 19.56 mW, 1.39% together | sign-off |
+| SLVT share | at most 25% per level | 0% cluster, 1.3% tile | scripts/slvt_share.py, signoff_pass2 |
+| Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py, signoff_pass2 |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | -18.2 to +52.7 ps at SS (71 to 118 ps late on the first pass) | scripts/clock_tree_report.py, signoff_pass2 |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.13% cluster, 1.65% tile with each cluster's 19.48 mW | sign-off, signoff_pass2 |
 | Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster bars met; tile 30/30 and 18/20 without the budget run | sign-off, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py |
-| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup -66.2 ps, hold -46.6 ps; 194 paths out of two clusters miss hold by up to 21 ps | scripts/flat_timing.py, tile_n8_route |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py, signoff_pass2 |
+| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py, signoff_pass2 |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup -35.7 ps (a scan_in path), hold -10.9 ps; across the cluster edges setup +102.7 ps, hold -2.9 ps on 2 paths | scripts/flat_timing.py, signoff_pass2 |
 | Sign-off | SIGNOFF PASS at both levels | not signed off: misses in signoff/pending | `make signoff` |
 
 ## Use
@@ -66,7 +68,7 @@ asap7 platform, Yosys with read_slang, Verilator, OpenROAD, KLayout and the
 | `make coverage` | Bench and coverage at both levels, and the cluster's mutants |
 | `make check` | Both levels through global placement, the approved-list audit, the floorplan and scan check, early sign-off, and the bad cases of our own checks |
 | `make ci` | The test command: vectors up to date, `make coverage`, then `make check` |
-| `make signoff` | Both levels to GDS, `signoff run` at each, and our own checks of the final layouts |
+| `make signoff` | Both levels to GDS, `signoff run` at each (its figures written to runs/signoff.csv), and our own checks of the final layouts |
 
 `make ci` is the test command that `.ci/run` calls. `make signoff` runs for
 hours and stays outside CI.
@@ -85,11 +87,22 @@ requires it to reject.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. The
 main ones: the budget run at 7.19 cycles per header, which also stops the
 tile's coverage and mutants checks (their figures without it are in the
-table); a few ps of hold at SRAM inputs at both levels and 6 scan_in paths at
-the tile; slew on the tile's unbuffered test_mode net and the dispatch bus;
-one router marker at each level. The flow now keeps hold and slew margins
-ahead of routing (runs/cluster_n8_route.rst), which no routed run has used
-yet. The tile's levels check stays open until the cluster's own run passes.
+table); hold a few ps short at both levels after extraction (two scan inputs
+in the cluster, 32 ingress skid-row inputs at the tile); slew over 320 ps on
+the dispatch bus to the clusters; the port skew of one ingress skid-row
+register behind a row clock gate (77.8 ps against 58.8); one scan_out path
+timed at the clk period in func mode; two M1 router markers in the cluster,
+where a MAJIxp5 abuts a NAND5xp2, and one M3 corner-spacing marker at the
+tile. The tile's levels check stays open until the cluster's own run passes.
+
+The next pass, from runs/signoff_pass2.rst: placement padding between
+MAJIxp5 and NAND5xp2; a hold ECO on the routed databases (the in-session ECO
+of the first pass stopped at 619,586 violations, so none is enabled yet); the
+clock balance measured again after global routing, where the routed wires to
+two cluster pins came out 30 to 50 ps slower than the placement estimate; and
+more slew margin on the dispatch bus. The flow does not rerun a stage when
+only one of its hook scripts changed, since the flow's make does not see
+them; clean that stage's results by hand.
 
 The cluster's bench list takes every run of the tile's bench except `budget`,
 so that its mutants can run. The budget run stays in the tile's list as a
