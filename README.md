@@ -96,13 +96,13 @@ where a MAJIxp5 abuts a NAND5xp2, and one M3 corner-spacing marker at the
 tile. The tile's levels check stays open until the cluster's own run passes.
 
 The next pass, from runs/signoff_pass2.rst: placement padding between
-MAJIxp5 and NAND5xp2; a hold ECO on the routed databases (the in-session ECO
-of the first pass stopped at 619,586 violations, so none is enabled yet); the
-clock balance measured again after global routing, where the routed wires to
-two cluster pins came out 30 to 50 ps slower than the placement estimate; and
-more slew margin on the dispatch bus. The flow does not rerun a stage when
-only one of its hook scripts changed, since the flow's make does not see
-them; clean that stage's results by hand.
+MAJIxp5 and NAND5xp2; a hold ECO on the routed databases (the ECO stage of
+the first pass, in a session of its own, stopped at 619,586 violations, so
+none is enabled yet); the clock balance measured again after global routing,
+where the routed wires to two cluster pins came out 30 to 50 ps slower than
+the placement estimate; and more slew margin on the dispatch bus. The flow
+does not rerun a stage when only one of its hook scripts changed, since the
+flow's make does not see them; clean that stage's results by hand.
 
 The cluster's bench list takes every run of the tile's bench except `budget`,
 so that its mutants can run. The budget run stays in the tile's list as a
