@@ -28,6 +28,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fa
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  set scan_in_flow_margin 0
 } else {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     unset_case_analysis [get_ports test_mode]
@@ -45,7 +46,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # ports stay timed for setup, since the functional mode of sign-off times
   # them into the clusters' scan inputs at this period.
   set_false_path -setup -from [get_ports scan_en]
-  set_false_path -setup -to [get_ports scan_out*]
+  # Flat timing read the paths from the scan_in ports into the clusters' scan
+  # inputs up to 50 ps worse than the tile's timing on the clusters' views
+  # (run signoff_pass2): the wire into a cluster reached 280 ps of slew at its
+  # pin, where the cluster's first cell inside is slower than its view, which
+  # was written with an ideal driver. The flow times those ports 50 ps
+  # tighter, so that repair shortens those wires.
+  set scan_in_flow_margin 50
   # Hold at the SRAM inputs read up to 9 ps worse after extraction than at
   # global route in the cluster, where the last repair runs. The flow keeps
   # 10 ps more there, as the cluster's does.
@@ -100,7 +107,8 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # resets, scan and test: half the period of their clock
-set_input_delay {*}$core_outside -max [expr {$clk_period / 2}] $core_test_inputs
+set_input_delay {*}$core_outside -max [expr {$clk_period / 2}] [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {$clk_period / 2 + $scan_in_flow_margin}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_output_delay {*}$core_outside -max [expr {$clk_period / 2}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs

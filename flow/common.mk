@@ -69,10 +69,21 @@ export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_pre.tcl
 export GRT_HOLD_SLACK_MARGIN = 4
 export GRT_SLEW_MARGIN = 10
-# After detailed routing, hold is repaired on extracted parasitics and the
-# nets of any marker left are routed afresh (route_eco.tcl). The step does
-# not see the approved list by itself.
-export ROUTE_ECO_TCL = $(COMMON_DIR)/route_eco.tcl
-export ROUTE_CLEANUP_TCL = $(COMMON_DIR)/route_cleanup.tcl
+# After detailed routing, ahead of fill, slew, setup and hold are repaired on
+# the extracted layout and only the touched nets are routed again
+# (route_eco.tcl, with each level's ECO_EDITS_TCL). The step does not see the
+# approved list by itself. A scan link on one leaf has about 2 ps of hold at
+# FF, so the margin stays small; flat timing read hold inside a block up to
+# 6 ps worse than the block alone, which the SDCs' extra uncertainty at the
+# boundary registers covers.
+export PRE_FILLCELL_TCL = $(COMMON_DIR)/route_eco.tcl
 export ECO_DONT_USE = $(DONT_USE_CELLS)
+export ECO_HOLD_MARGIN = 4
+export ECO_SETUP_MARGIN = 0
+export ECO_SLEW_MARGIN = 10
+export ECO_NEIGHBOUR_UM = 1.0
+export ECO_ROUTE_ITERATIONS = 12
+export ECO_CLEANUP_ROUNDS = 1
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CLEANUP_ROUNDS=$(ECO_CLEANUP_ROUNDS)
 export SKIP_REPORT_METRICS = 1

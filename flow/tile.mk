@@ -86,7 +86,11 @@ tile-cts: tile-place
 tile-grt: tile-cts
 	$(TILE_ORFS) grt
 
+# The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
+# flow's make reruns only when its result is gone.
 tile-final: tile-grt
+	python3 flow/common/stage_inputs.py $(TILE_WORK)/eco_inputs.sha $(TILE_RESULTS)/5_3_fillcell.odb \
+	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --setting "$(ECO_SETTINGS)"
 	$(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 tile-final-report:

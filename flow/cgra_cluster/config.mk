@@ -38,3 +38,6 @@ export PLACE_DENSITY = 0.62
 
 # Scan
 export SCAN_CHAINS = clk:0-5
+
+# Routing ECO (route_eco.tcl): the cell pair that left M1 markers
+export ECO_EDITS_TCL = $(CLUSTER_DIR)/eco_edits.tcl

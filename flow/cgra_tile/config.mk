@@ -75,3 +75,10 @@ export CTS_BALANCE_TCL = $(TILE_DIR)/cts_balance.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
+
+# Routing ECO (route_eco.tcl): clock gates whose latest register lies more
+# than 40 ps after the mean at SS, against the 58.8 ps of the port-register
+# limit, lose delay buffers ahead of the gate until it lies 15 ps after.
+export ECO_EDITS_TCL = $(TILE_DIR)/eco_edits.tcl
+export ECO_GATE_LATE_PS = 40
+export ECO_GATE_TARGET_PS = 15

@@ -1,53 +1,225 @@
-# Slew and hold repair on extracted parasitics after detailed routing
+# Repair on the routed database, ahead of fill (PRE_FILLCELL_TCL)
+#
+# The last repair of the flow runs after global routing, on estimated
+# parasitics. After detailed routing, extraction reads some hold and slew a
+# few ps or percent worse, and sign-off reads the extracted layout. This step
+# extracts the routed layout, applies the level's own edits (ECO_EDITS_TCL),
+# repairs slew, setup and hold on the extracted parasitics with margins, lets
+# only new, resized and edited cells move, and routes again only the nets whose
+# pins changed. The fill step's session has loaded 5_2_route.odb.
+#
+# Settings (environment): ECO_DONT_USE, the approved list's complement;
+# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in ps; ECO_SLEW_MARGIN in percent;
+# ECO_EDITS_TCL, optional; ECO_NEIGHBOUR_UM, the reach around a changed cell
+# whose cells' nets are routed again; ECO_ROUTE_ITERATIONS, the router's
+# iterations;
+# ECO_CLEANUP_ROUNDS, fresh routes of the nets that a marker names.
 
-# Estimates before routing leave a few hold misses of up to 7 ps at FF, most
-# on SRAM inputs, where the routed wires come out shorter, and a few slews
-# just over the 320 ps limit at SS. We extract, repair both with the flow's
-# margins, and route again only the nets of new, moved and resized cells.
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set ::eco_corners [sta::scenes]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-report_worst_slack -min
+# Port budgets follow the built tree, as in the flow after the tree.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 
+# Extraction runs in a session of its own: once a session has extracted, its
+# detailed router read the routed layout with 660,000 markers where a session
+# without extraction read none.
+proc eco_extract {name} {
+  set base $::env(RESULTS_DIR)/5_3_eco_$name
+  set spef $base.spef
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $base.tcl >& $base.log
+  file delete $base.odb
+  # One SPEF serves every corner, and each corner needs it read by name.
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {label} {
+  puts "route_eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -violators
+}
+
+eco_extract before
+eco_report "before, on the extracted routed layout"
+
+# What each instance is now, to find the cells that the repair touches
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The route step does not apply the approved list, so the repair gets it here.
 set_dont_use $::env(ECO_DONT_USE)
 global_route -start_incremental
-repair_design -slew_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
 
-# Nets of new, moved and resized cells
-set touched [dict create]
+# Level edits: a list of instances that must move may be left in ::eco_move.
+set ::eco_move {}
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# ASAP7's Liberty counts time in ps, so the margins go in as they are.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new, resized and listed cells move: every other placed cell is locked
+# for the legalisation and set back to placed after it.
+set locked {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lsearch -exact $::eco_move $name] >= 0} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, moved and resized cells, of the cells beside them, and nets
+# that the edits changed. A cell that a new one abuts can lose the access
+# point that its old wire used: the cluster's first run stopped in the
+# router's third iteration on such a pin, u_out_meta.q[9] SI (DRT-1231), on a
+# net that the repair had not touched. The nets of every cell within
+# ECO_NEIGHBOUR_UM of a changed cell, in its row and the rows above and
+# below, are routed again too.
+proc eco_add_nets {inst touched_name} {
+  upvar 1 $touched_name touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set touched [dict create]
+set changed {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+  eco_add_nets $inst touched
+}
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $other ne $inst} {
+        eco_add_nets $other touched
+        incr neighbours
+      }
     }
   }
 }
-puts "route_eco: rerouting [dict size $touched] nets"
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
+puts "route_eco: [llength $changed] cells changed, $neighbours cells beside them"
+if {[info exists ::eco_nets]} {
+  foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
 }
+set moved 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr moved
+  }
+}
+puts "route_eco: [dict size $touched] nets touched, $moved wires removed"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-global_connect
 
-source $::env(ROUTE_CLEANUP_TCL)
+
+# The router's first three iterations each pass over the whole block, which
+# takes 10 to 12 minutes here; the later ones work only where markers are,
+# and a marker that stays after a few of them stays to the last.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+detailed_route {*}$route_args
+
+# Nets that a marker names are routed afresh, a few rounds at most.
+proc eco_marker_nets {report block} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    error "route_eco: no marker report $report"
+  }
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "route_eco: marker names net $name, which the database lacks"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+for {set round 1} {$round <= $::env(ECO_CLEANUP_ROUNDS)} {incr round} {
+  set nets [eco_marker_nets $::env(REPORTS_DIR)/5_3_eco_drc.rpt $block]
+  if {[dict size $nets] == 0} {
+    puts "route_eco: no marker left"
+    break
+  }
+  puts "route_eco: cleanup round $round, [dict size $nets] nets: [dict keys $nets]"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  error "route_eco: the design has unrouted nets"
+}
+
+eco_extract after
+eco_report "after, on the extracted routed layout"
