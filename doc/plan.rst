@@ -139,8 +139,8 @@ estimated parasitics, and keeps 4 ps of hold and 10% of slew in hand. On the
 second pass the extracted layouts still read hold up to 10.9 ps short at the
 tile and 1.8 ps in the cluster, slews up to 412 ps at the tile against 320,
 and one ingress skid row 78 ps late against the port-register limit of
-58.8 ps (record signoff_pass2). Both levels therefore repair once more on the
-routed database, ahead of fill (flow/common/route_eco.tcl): the routed layout
+58.8 ps (record signoff_pass2). A repair on the routed database, ahead of fill
+(flow/common/route_eco.tcl), is written for both levels: the routed layout
 is extracted in a session of its own, each level applies its own edits, slew,
 setup and hold are repaired on the extracted parasitics (4 ps of hold, 10% of
 slew), only new, resized and edited cells move, and the detailed router
@@ -149,7 +149,11 @@ MAJIxp5 that abuts a NAND5xp2 on its right one site of padding, since that
 pair left M1 markers that no routing iteration cleared. The tile's edit takes
 delay buffers out of the chain ahead of any clock gate whose latest register
 lies more than 40 ps after the mean register arrival at SS, until it lies
-15 ps after.
+15 ps after. It is enabled at the tile, where a trial on the second pass's
+database routed clean but did not yet close hold, slew or the skid rows'
+skew, and held back at the cluster, where three runs stopped in the router
+on a pin without an access point (record route_eco_trials). Neither level
+has been rebuilt with it.
 
 Scan
 ----

@@ -41,6 +41,36 @@ second, against 1,740 and 1,387 with every guide kept. The tile's trial gave
 2,550, 430, 366, 12 and 5 with every guide kept. Kept guides let the router
 move an untouched net that a new cell now crosses, so the step keeps them.
 
+Cluster runs in the flow
+------------------------
+
+The step then ran three times in the cluster's own work area (``make
+cluster-final``, 8 threads), each from the second pass's routed database.
+Each stopped in the router's third iteration::
+
+    [INFO DRT-0199]   Number of violations = 1740.
+    [INFO DRT-0199]   Number of violations = 1387.
+    [ERROR DRT-1231] Pin u_out_meta.q\[9\]$_SDFF_PN0_/SI does not have access point
+
+======================================  ========  =================
+Run                                     Nets      Markers after
+                                        routed    iterations 0 and 1
+                                        again
+======================================  ========  =================
+Touched nets only                       410       1,740, 1,387
+Also the nets of every cell within      4,303     11,808, 2,063
+1 um of a changed cell
+New and resized cells padded a site     410       1,748, 1,397
+on each side
+======================================  ========  =================
+
+The pin's net was not touched by the repair, and neither rerouting the
+neighbours' nets nor keeping new cells off the old ones changed the outcome,
+which points to how a session of its own computes that pin's access on the
+routed block rather than to the edits. Until it is solved, the cluster's fill
+step runs without the step (flow/cgra_cluster/config.mk) and the cluster
+stays as on the second pass.
+
 Time
 ----
 
@@ -68,3 +98,34 @@ margin and inserted 7 hold buffers. The scan_in path into u_cluster0, timed
 50 ps tighter in the flow, was -23.65 ps and three resizes brought it to
 +3.2 ps. repair_design resized 63 cells and inserted 15 buffers for 160 slew
 misses against the 10% margin.
+
+The tile's trial ran to the end (36 minutes for the whole step): the router
+went from 2,550 markers to 430, 366, 12, 5 and 5, and to none by its 12th
+iteration. Read afterwards on its extracted layout with the functional mode's
+case analysis (SIGNOFF_MODE set, as sign-off reads the SDC; our own session,
+not sign-off):
+
+==============================  ===================  =========================
+Figure                          Second pass          After the trial's step
+                                (sign-off)           (own session)
+==============================  ===================  =========================
+Hold WNS, func                  -10.9 ps (FF)        -4.4 ps, an SRAM wd_in;
+                                                     -1.9 ps at ingress pin_data
+Slew over 320 ps                123 pins at SS       15 pins, worst 332.7 ps
+Setup, scan_out[20]             -5.7 ps              -16.7 ps
+Skid rows 0 and 1, bit 206      row 1 78 ps late     58.9 and 57.0 ps late
+                                                     (mean 652.8 ps)
+==============================  ===================  =========================
+
+So the step as tried does not yet close the tile. Taking out three buffers
+gained about 22 ps at SS where the chain's own figures promised about 75,
+since the wire between the buffers that stay grows by what the removed ones
+had bridged; and row 0, within the limit in sign-off, came out 58.9 ps late against
+58.8. The
+slew repair's 10% was not enough for the dispatch nets once they were routed
+again, and the func-mode path to scan_out[20], which the flow's SDC with
+scan_en free does not see as failing, got worse. Each needs its own change
+before the tile's next pass: the chain trimmed one buffer at a time with the
+arrival measured again, every gated row held to the same target, a larger
+slew margin on the dispatch bus, and the scan_out path repaired in the mode
+that fails it.

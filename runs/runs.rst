@@ -130,3 +130,13 @@ abstract are estimates.
      - n/a
      - coverage 100% lines, 99.7% branches; mutants 30/30 and 18/20 (default draw), 27/30 and 18/20 (seed 2)
      - this table
+   * - route_eco_trials
+     - cgra_cluster and cgra_tile, second pass's routed databases; trials in scratch work areas, three cluster runs in its work area, 94432f8 and later
+     - repair on the routed database and detailed routing of the changed nets
+     - tile +3.6 (flow, after the step)
+     - 0 (tile)
+     - tile -4.4 in func mode (own session, after the step); cluster not reached
+     - n/a
+     - tile 0 router markers; cluster stopped on DRT-1231 in all three runs
+     - tile 15 slews over 320 ps; cluster 203 hold buffers before routing
+     - route_eco_trials.rst

@@ -10,9 +10,7 @@
 #
 # Settings (environment): ECO_DONT_USE, the approved list's complement;
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in ps; ECO_SLEW_MARGIN in percent;
-# ECO_EDITS_TCL, optional; ECO_NEIGHBOUR_UM, the reach around a changed cell
-# whose cells' nets are routed again; ECO_ROUTE_ITERATIONS, the router's
-# iterations;
+# ECO_EDITS_TCL, optional; ECO_ROUTE_ITERATIONS, the router's iterations;
 # ECO_CLEANUP_ROUNDS, fresh routes of the nets that a marker names.
 
 set block [ord::get_db_block]
@@ -77,13 +75,20 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new, resized and listed cells move: every other placed cell is locked
 # for the legalisation and set back to placed after it.
+# A new or resized cell keeps a site clear on each side: abutting an old
+# cell, it can take the access point that the old cell's wire uses. The
+# cluster's first two runs stopped in the router's third iteration on such a
+# pin, u_out_meta.q[9] SI (DRT-1231), also with the nets of every cell within
+# 1 um of a changed cell routed again.
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lsearch -exact $::eco_move $name] >= 0} {
+  if {[lsearch -exact $::eco_move $name] >= 0} {
     continue
   }
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend padded $inst
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -91,21 +96,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells [lmap inst $padded {$inst getName}]] -left 1 -right 1
+}
+puts "route_eco: [llength $padded] new or resized cells padded"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Nets of new, moved and resized cells, of the cells beside them, and nets
-# that the edits changed. A cell that a new one abuts can lose the access
-# point that its old wire used: the cluster's first run stopped in the
-# router's third iteration on such a pin, u_out_meta.q[9] SI (DRT-1231), on a
-# net that the repair had not touched. The nets of every cell within
-# ECO_NEIGHBOUR_UM of a changed cell, in its row and the rows above and
-# below, are routed again too.
-proc eco_add_nets {inst touched_name} {
-  upvar 1 $touched_name touched
+# Nets of new, moved and resized cells, and nets that the edits changed
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -113,42 +121,6 @@ proc eco_add_nets {inst touched_name} {
     }
   }
 }
-set touched [dict create]
-set changed {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  lappend changed $inst
-  eco_add_nets $inst touched
-}
-set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $other ne $inst} {
-        eco_add_nets $other touched
-        incr neighbours
-      }
-    }
-  }
-}
-puts "route_eco: [llength $changed] cells changed, $neighbours cells beside them"
 if {[info exists ::eco_nets]} {
   foreach name $::eco_nets {
     set net [$block findNet $name]

@@ -32,6 +32,18 @@ declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every miss
 stands in [signoff/pending](signoff/pending) with its figure, and
 runs/signoff.csv holds the recorded figures.
 
+Since the second pass, a repair on the routed database ahead of fill has
+been written for both levels (flow/common/route_eco.tcl, record
+runs/route_eco_trials.rst). At the cluster, three runs in the flow stopped in
+the router's third iteration on a pin without an access point (DRT-1231 at
+u_out_meta.q[9] SI), so the cluster's flow runs without it and the cluster
+stays as on the second pass. At the tile, a trial on a copy of the second
+pass's routed database routed clean but did not close hold, slew or the
+skid rows' skew; the tile's flow now includes the step and two SDC changes
+(scan_out timed at the clk period, the scan_in ports 50 ps tighter), but the
+tile has not been rebuilt with them. Every figure in the table below is
+still the second pass's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
@@ -95,14 +107,20 @@ timed at the clk period in func mode; two M1 router markers in the cluster,
 where a MAJIxp5 abuts a NAND5xp2, and one M3 corner-spacing marker at the
 tile. The tile's levels check stays open until the cluster's own run passes.
 
-The next pass, from runs/signoff_pass2.rst: placement padding between
-MAJIxp5 and NAND5xp2; a hold ECO on the routed databases (the ECO stage of
-the first pass, in a session of its own, stopped at 619,586 violations, so
-none is enabled yet); the clock balance measured again after global routing,
-where the routed wires to two cluster pins came out 30 to 50 ps slower than
-the placement estimate; and more slew margin on the dispatch bus. The flow
-does not rerun a stage when only one of its hook scripts changed, since the
-flow's make does not see them; clean that stage's results by hand.
+The next pass, from runs/signoff_pass2.rst and runs/route_eco_trials.rst:
+at the cluster, the routing ECO's DRT-1231 solved (or the MAJIxp5 and
+NAND5xp2 pair padded before detailed placement and the hold margin raised
+ahead of routing instead); at the tile, the delay chain ahead of a late clock
+gate trimmed one buffer at a time with the arrival measured again and every
+gated row held to the same target, a larger slew margin on the dispatch bus,
+the scan_out path repaired in the mode that fails it, and the clock balance
+measured again after global routing, where the routed wires to two cluster
+pins came out 30 to 50 ps slower than the placement estimate. The routing
+ECO runs inside the fill step, which `make` runs again when the step's
+script, the tile's edits or its settings change
+(flow/common/stage_inputs.py). Any other hook script that changes does not
+rerun its stage, since the flow's make does not see it: clean that stage's
+results by hand.
 
 The cluster's bench list takes every run of the tile's bench except `budget`,
 so that its mutants can run. The budget run stays in the tile's list as a
