@@ -71,6 +71,18 @@ routed block rather than to the edits. Until it is solved, the cluster's fill
 step runs without the step (flow/cgra_cluster/config.mk) and the cluster
 stays as on the second pass.
 
+A fourth run, a trial in a scratch work area on the same database with the
+same settings, added the net on that pin (u_seq/u_outbox/_0508_) to the nets
+routed again. It passed the third iteration: 1,748, 1,397, 1,387, 29 and
+then 2 markers, which stayed to the twelfth iteration. The two are on the
+same four nets as the second pass's two M1 markers (g_cpe[3].u_pe/_0364_ and
+_0434_, g_cpe[5].u_pe/_1659_ and _1751_), although the edit had given both
+MAJIxp5 cells a site of padding, so the abutment alone may not be their
+cause; whether the cells moved was not read. The step's fresh route of those
+nets was still running when this record was written, and its outcome is not
+known. Routing the net of a pin that stops the router again is the lead for
+the cluster's next pass.
+
 Time
 ----
 

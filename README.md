@@ -37,7 +37,8 @@ been written for both levels (flow/common/route_eco.tcl, record
 runs/route_eco_trials.rst). At the cluster, three runs in the flow stopped in
 the router's third iteration on a pin without an access point (DRT-1231 at
 u_out_meta.q[9] SI), so the cluster's flow runs without it and the cluster
-stays as on the second pass. At the tile, a trial on a copy of the second
+stays as on the second pass; a fourth trial that also routed that pin's net
+again got past it and ended with the second pass's two M1 markers. At the tile, a trial on a copy of the second
 pass's routed database routed clean but did not close hold, slew or the
 skid rows' skew; the tile's flow now includes the step and two SDC changes
 (scan_out timed at the clk period, the scan_in ports 50 ps tighter), but the
@@ -108,9 +109,10 @@ where a MAJIxp5 abuts a NAND5xp2, and one M3 corner-spacing marker at the
 tile. The tile's levels check stays open until the cluster's own run passes.
 
 The next pass, from runs/signoff_pass2.rst and runs/route_eco_trials.rst:
-at the cluster, the routing ECO's DRT-1231 solved (or the MAJIxp5 and
-NAND5xp2 pair padded before detailed placement and the hold margin raised
-ahead of routing instead); at the tile, the delay chain ahead of a late clock
+at the cluster, the routing ECO with the net of any pin that stops the
+router (DRT-1231) routed again, and the cause of the two M1 markers read
+from the layout, since padding the MAJIxp5 cells in the ECO did not clear
+them; at the tile, the delay chain ahead of a late clock
 gate trimmed one buffer at a time with the arrival measured again and every
 gated row held to the same target, a larger slew margin on the dispatch bus,
 the scan_out path repaired in the mode that fails it, and the clock balance
