@@ -34,16 +34,16 @@ runs/signoff.csv holds the recorded figures.
 
 Since the second pass, a repair on the routed database ahead of fill has
 been written for both levels (flow/common/route_eco.tcl, record
-runs/route_eco_trials.rst). At the cluster, three runs in the flow stopped in
-the router's third iteration on a pin without an access point (DRT-1231 at
-u_out_meta.q[9] SI), so the cluster's flow runs without it and the cluster
-stays as on the second pass; a fourth trial that also routed that pin's net
-again got past it and ended with the second pass's two M1 markers. At the tile, a trial on a copy of the second
-pass's routed database routed clean but did not close hold, slew or the
-skid rows' skew; the tile's flow now includes the step and two SDC changes
-(scan_out timed at the clk period, the scan_in ports 50 ps tighter), but the
-tile has not been rebuilt with them. Every figure in the table below is
-still the second pass's.
+runs/route_eco_trials.rst). At the cluster, three runs in the flow stopped
+in the router's third iteration on a pin without an access point (DRT-1231
+at u_out_meta.q[9] SI), so the cluster's flow runs without it and the
+cluster stays as on the second pass; a fourth trial that also routed that
+pin's net again got past it and ended with the second pass's two M1 markers.
+At the tile, a trial on a copy of the second pass's routed database routed
+clean but did not close hold, slew or the skid rows' skew; the tile's flow
+now includes the step and two SDC changes (scan_out timed at the clk period,
+the scan_in ports 50 ps tighter), but the tile has not been rebuilt with
+them. Every figure in the table below is still the second pass's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
