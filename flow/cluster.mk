@@ -98,11 +98,11 @@ cluster-cts: cluster-place
 cluster-grt: cluster-cts
 	$(CLUSTER_ORFS) grt
 
-# The cluster's fill step runs without the routing ECO for now
-# (flow/cgra_cluster/config.mk). With it, the step's hook inputs go to
-# stage_inputs.py as at the tile, so that the fill step runs again when they
-# change.
+# The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
+# flow's make reruns only when its result is gone.
 cluster-final: cluster-grt
+	python3 flow/common/stage_inputs.py $(CLUSTER_WORK)/eco_inputs.sha $(CLUSTER_RESULTS)/5_3_fillcell.odb \
+	  --file flow/common/route_eco.tcl --file flow/cgra_cluster/eco_edits.tcl --setting "$(ECO_SETTINGS)"
 	$(CLUSTER_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 cluster-final-report:

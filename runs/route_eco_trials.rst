@@ -141,3 +141,51 @@ before the tile's next pass: the chain trimmed one buffer at a time with the
 arrival measured again, every gated row held to the same target, a larger
 slew margin on the dispatch bus, and the scan_out path repaired in the mode
 that fails it.
+
+Port budgets read before the parasitics
+---------------------------------------
+
+The step above sourced the SDC before it read the extracted parasitics. The
+SDC's port budgets count from the register nearest the mean clock arrival
+(at_mean_arrival), which it picks when it is read, so the step picked it on
+the parasitics that the fill step's session had loaded, not on the
+extracted ones. Read again in sessions of our own on the tile trial's
+databases, with the functional mode's case analysis:
+
+==================================  ===============  ===============
+Path, tile                          SDC read before  SDC read after
+                                    the SPEF         the SPEF
+==================================  ===============  ===============
+scan_out[20] setup, before the      -17.81 ps        -5.54 ps
+step (sign-off: -5.7)               (config_rst_n    (bank_wdata[53]
+                                    as reference)    as reference)
+scan_out[20] setup, after the step  -16.71 ps        -8.07 ps
+u_ingress pin_data[181] hold,       -1.93 ps         +9.73 ps
+after the step
+==================================  ===============  ===============
+
+With the SDC read after the SPEF, the reading before the step agrees with
+sign-off's within 0.2 ps, so the step now reads the SDC after the extracted
+parasitics and reads them once more after it. On the cluster the same order
+turned the reading before the step from -9.91 ps of hold to -0.78 ps, with
+three endpoints short. The figures for the tile trial in the table above
+under "Tile edits and repair" were read the old way, except the hold at the
+SRAM input.
+
+The skid rows' figures in that table (58.9 and 57.0 ps) were the latest
+arrival with the late derate. Sign-off's port skew and the mean both take
+the midpoint of the early and late arrival. Measured that way, the latest
+skid-row register of the trial lay 79.2 ps after the mean at SS before the
+step and 15.5 ps after it (at FF 75.1 and 37.1 ps), so the three buffers
+taken out gave what the chain's own figures promised, and the target of
+15 ps was met.
+
+The hold miss at the SRAM input after the step came from the repair
+itself. Before it, u_header_buffer/place7760 drove 51.9 fF, and the wire to
+g_bank[0].u_high wd_in[19] added 89 ps: +84.5 ps of hold. A hold buffer on
+the same net's other load (g_bank[0].u_low wd_in[66]) split it, the router
+laid the shorter net out again, and the input came to -4.4 ps with 2.3 ps of
+wire. The repair cannot see that, since a net that it changes loses the
+routed layout's parasitics. The step therefore extracts after each round and
+runs another round while any setup, hold or slew violation stays (at most
+ECO_ROUNDS, 2).

@@ -39,10 +39,7 @@ export PLACE_DENSITY = 0.62
 # Scan
 export SCAN_CHAINS = clk:0-5
 
-# Routing ECO (route_eco.tcl): the cell pair that left M1 markers. Three
-# runs of the step on the cluster stopped in the router's third iteration on
-# a pin without an access point, u_out_meta.q[9] SI (DRT-1231), which the
-# repair had not touched (runs/route_eco_trials.rst). Until that is solved,
-# the cluster's fill step runs without the step, as on the second pass.
+# Routing ECO (route_eco.tcl): the MAJIxp5 and NAND5xp2 pairs that left M1
+# markers are parted, and the net of the pin that stopped the router in
+# earlier runs (DRT-1231) is routed again (eco_edits.tcl).
 export ECO_EDITS_TCL = $(CLUSTER_DIR)/eco_edits.tcl
-export PRE_FILLCELL_TCL =
