@@ -100,10 +100,18 @@ cluster-grt: cluster-cts
 
 # The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
 # flow's make reruns only when its result is gone.
+# The flow's KLayout technology file gives each LEF's path relative to the
+# results folder, and the GDS merge resolved them from that folder's real
+# path: with build/ a link to a folder at another depth, the merged GDS lost
+# every standard cell (run signoff_pass3). The file is therefore written
+# against the real path before each merge.
+CLUSTER_OBJECTS = $(CLUSTER_WORK)/objects/asap7/cgra_cluster/base
 cluster-final: cluster-grt
 	python3 flow/common/stage_inputs.py $(CLUSTER_WORK)/eco_inputs.sha $(CLUSTER_RESULTS)/5_3_fillcell.odb \
 	  --file flow/common/route_eco.tcl --file flow/cgra_cluster/eco_edits.tcl --setting "$(ECO_SETTINGS)"
-	$(CLUSTER_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(CLUSTER_ORFS) $(CURDIR)/$(CLUSTER_OBJECTS)/klayout_tech.lef
+	$(CLUSTER_ORFS) do-klayout RESULTS_DIR=$(realpath $(CLUSTER_RESULTS))
+	flow/common/finish.sh $(CLUSTER_RESULTS) $(CLUSTER_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 cluster-final-report:
 	REPORT_ODB=$(CURDIR)/$(CLUSTER_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.sdc \

@@ -85,6 +85,9 @@ export ECO_ROUTE_ITERATIONS = 12
 export ECO_CLEANUP_ROUNDS = 1
 # A round that leaves a violation on the extracted layout is followed by one more.
 export ECO_ROUNDS = 2
+# Nets on whose pins the router stopped (DRT-1231), which the step routes
+# again when flow/common/finish.sh runs it once more
+export ECO_ACCESS_NETS = $(RESULTS_DIR)/5_3_eco_access_nets.txt
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CLEANUP_ROUNDS=$(ECO_CLEANUP_ROUNDS) \
 	ECO_ROUNDS=$(ECO_ROUNDS)

@@ -87,11 +87,15 @@ tile-grt: tile-cts
 	$(TILE_ORFS) grt
 
 # The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
-# flow's make reruns only when its result is gone.
+# flow's make reruns only when its result is gone. The KLayout technology
+# file is written against the results folder's real path, as at the cluster
+# (flow/cluster.mk).
 tile-final: tile-grt
 	python3 flow/common/stage_inputs.py $(TILE_WORK)/eco_inputs.sha $(TILE_RESULTS)/5_3_fillcell.odb \
 	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --setting "$(ECO_SETTINGS)"
-	$(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(TILE_ORFS) $(CURDIR)/$(TILE_OBJECTS)/klayout_tech.lef
+	$(TILE_ORFS) do-klayout RESULTS_DIR=$(realpath $(TILE_RESULTS))
+	flow/common/finish.sh $(TILE_RESULTS) $(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 tile-final-report:
 	REPORT_ODB=$(CURDIR)/$(TILE_FINAL_ODB) REPORT_SDC=$(CURDIR)/$(TILE_RESULTS)/6_final.sdc \
@@ -107,7 +111,8 @@ tile-signoff:
 # Layout picture of the placed tile
 TILE_OBJECTS = $(TILE_WORK)/objects/asap7/cgra_tile/base
 tile-image:
-	$(TILE_ORFS) 3_place.odb.def do-klayout_tech do-klayout
+	$(TILE_ORFS) 3_place.odb.def do-klayout_tech
+	$(TILE_ORFS) do-klayout RESULTS_DIR=$(realpath $(TILE_RESULTS))
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_def=$(TILE_RESULTS)/3_place.odb.def \
 	  -rd tech=$(TILE_OBJECTS)/klayout.lyt -rd out=$(TILE_REPORTS)/3_place.png -r flow/cgra_tile/image.py
 

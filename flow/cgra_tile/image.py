@@ -3,12 +3,13 @@ import os
 
 import pya
 
-# The LEF paths in the flow's technology file count from the DEF's folder, and
+# The LEF paths in the flow's technology file count from the DEF's folder (its
+# real path, as the flow's make writes it), and
 # the cells take their LEF geometry, since there is no GDS before routing.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-folder = os.path.dirname(os.path.abspath(in_def))
+folder = os.path.dirname(os.path.realpath(in_def))
 lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.normpath(os.path.join(folder, lef)) for lef in lefdef.lef_files]
 lefdef.macro_resolution_mode = 1

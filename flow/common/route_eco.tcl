@@ -12,7 +12,8 @@
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in ps; ECO_SLEW_MARGIN in percent;
 # ECO_EDITS_TCL, optional; ECO_ROUTE_ITERATIONS, the router's iterations;
 # ECO_CLEANUP_ROUNDS, fresh routes of the nets that a marker names;
-# ECO_ROUNDS, repair and route rounds at most.
+# ECO_ROUNDS, repair and route rounds at most; ECO_ACCESS_NETS, the file of
+# nets on whose pins the router stopped in earlier runs.
 
 set block [ord::get_db_block]
 set ::eco_corners [sta::scenes]
@@ -65,50 +66,66 @@ set_propagated_clock [all_clocks]
 eco_read_spef
 eco_report "before, on the extracted routed layout"
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch; with that net's wire removed as well, it
-# passed (runs/route_eco_trials.rst). The error names only its code, so the
-# pin is read from the step's log, and each stop costs the router's passes
-# over the whole block again. A stop that names no pin, or the same pin
-# twice, ends the step.
+# The router can stop on a pin without an access point (DRT-1231), in its
+# third iteration, on a net that the repair did not touch; with that net's
+# wire removed as well from the start, the cluster's step passed
+# (runs/route_eco_trials.rst). Run again in the same session after the stop,
+# the tile's trial went from 2,726 markers to 14,772 and stayed at 462, on
+# clock nets among others. So a stop ends the step, and the pin's net goes
+# into ECO_ACCESS_NETS, whose nets every later run of the step routes again;
+# the level's make runs the step again while the list grows. The error names
+# only its code, so the pin is read from the step's log.
 proc eco_detailed_route {block route_args} {
-  set retried {}
-  while {1} {
-    if {![catch {detailed_route {*}$route_args} message options]} {
-      return
-    }
-    set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
-    set pin ""
-    if {[file exists $log]} {
-      set file [open $log]
-      foreach line [split [read $file] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
-          set pin $name
-        }
-      }
-      close $file
-    }
-    if {![string match *DRT-1231* $message] || $pin eq "" || [lsearch -exact $retried $pin] >= 0} {
-      return -options $options $message
-    }
-    lappend retried $pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route_eco: DRT-1231 names pin $pin, whose instance the database lacks"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route_eco: DRT-1231 names pin $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    puts "route_eco: DRT-1231 at $pin, net [$net getName] routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
+  if {![catch {detailed_route {*}$route_args} message options]} {
+    return
   }
+  set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+  set pin ""
+  if {[file exists $log]} {
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+        set pin $name
+      }
+    }
+    close $file
+  }
+  if {![string match *DRT-1231* $message] || $pin eq ""} {
+    return -options $options $message
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route_eco: DRT-1231 names pin $pin, whose instance the database lacks"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "route_eco: DRT-1231 names pin $pin, which has no net"
+  }
+  set name [[$iterm getNet] getName]
+  if {[lsearch -exact $::eco_access_nets $name] >= 0} {
+    error "route_eco: DRT-1231 at $pin, whose net $name was already routed again"
+  }
+  set file [open $::env(ECO_ACCESS_NETS) a]
+  puts $file $name
+  close $file
+  error "route_eco: DRT-1231 at $pin; its net $name is now in $::env(ECO_ACCESS_NETS), and the step must run again"
+}
+
+# Nets that earlier runs of the step stopped on
+if {![info exists ::env(ECO_ACCESS_NETS)]} {
+  set ::env(ECO_ACCESS_NETS) $::env(RESULTS_DIR)/5_3_eco_access_nets.txt
+}
+set ::eco_access_nets {}
+if {[file exists $::env(ECO_ACCESS_NETS)]} {
+  set file [open $::env(ECO_ACCESS_NETS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend ::eco_access_nets [string trim $line]
+    }
+  }
+  close $file
+  puts "route_eco: [llength $::eco_access_nets] nets from $::env(ECO_ACCESS_NETS) routed again"
 }
 
 # Nets that a marker names
@@ -210,7 +227,11 @@ proc eco_round {block round} {
       }
     }
   }
-  foreach name $::eco_nets {
+  set extra $::eco_nets
+  if {$round == 1} {
+    lappend extra {*}$::eco_access_nets
+  }
+  foreach name $extra {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       dict set touched $name $net
