@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -431,6 +432,10 @@ def simulate(level, sources, out_dir, options):
             handle.write(f"{(int(chain['inverted']) << 31) | chain['length']:08x}\n")
 
     build = os.path.join(out_dir, "verilator")
+    # A build folder from a checkout at another path keeps dependency files
+    # that name the old sources, and make then stops on them, so each run
+    # verilates afresh.
+    shutil.rmtree(build, ignore_errors=True)
     # Flattened with its four clusters, the tile had not verilated after 12
     # minutes, so the cluster is a hierarchical block of its own there.
     tile = ["+define+TILE", "--hierarchical", os.path.join(SIM_DIR, "cluster_block.vlt")]
