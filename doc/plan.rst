@@ -140,20 +140,23 @@ second pass the extracted layouts still read hold up to 10.9 ps short at the
 tile and 1.8 ps in the cluster, slews up to 412 ps at the tile against 320,
 and one ingress skid row 78 ps late against the port-register limit of
 58.8 ps (record signoff_pass2). A repair on the routed database, ahead of fill
-(flow/common/route_eco.tcl), is written for both levels: the routed layout
-is extracted in a session of its own, each level applies its own edits, slew,
-setup and hold are repaired on the extracted parasitics (4 ps of hold, 10% of
-slew), only new, resized and edited cells move, and the detailed router
-routes again the nets whose pins changed. The cluster's edit gives each
-MAJIxp5 that abuts a NAND5xp2 on its right one site of padding, since that
-pair left M1 markers that no routing iteration cleared. The tile's edit takes
-delay buffers out of the chain ahead of any clock gate whose latest register
-lies more than 40 ps after the mean register arrival at SS, until it lies
-15 ps after. It is enabled at the tile, where a trial on the second pass's
-database routed clean but did not yet close hold, slew or the skid rows'
-skew, and held back at the cluster, where three runs stopped in the router
-on a pin without an access point (record route_eco_trials). Neither level
-has been rebuilt with it.
+(flow/common/route_eco.tcl), runs at both levels: the routed layout is
+extracted in a session of its own, the SDC is read once the extracted
+parasitics are in (its port budgets count from the register nearest the mean
+clock arrival, which it picks when it is read), each level applies its own
+edits, slew, setup and hold are repaired on the extracted parasitics (4 ps of
+hold, 10% of slew), only new, resized and edited cells move, and the detailed
+router routes again the nets whose pins changed. A round that leaves a
+violation on the extracted layout is followed by one more, since a net that
+the repair splits loses its parasitics. Where the router stops on a pin
+without an access point (DRT-1231), the step lists the pin's net and fails,
+and flow/common/finish.sh runs it again with that net routed again from the
+start. The cluster's edit moves one cell of each MAJIxp5 and NAND5xp2 pair
+that abut a site apart, since that pair left M1 markers that no routing
+iteration cleared. The tile's edit takes delay buffers out of the chain
+ahead of any clock gate whose latest register lies more than 40 ps after the
+mean register arrival at SS, until it lies 15 ps after (records
+route_eco_trials and signoff_pass3).
 
 Scan
 ----

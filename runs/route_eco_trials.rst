@@ -189,3 +189,27 @@ wire. The repair cannot see that, since a net that it changes loses the
 routed layout's parasitics. The step therefore extracts after each round and
 runs another round while any setup, hold or slew violation stays (at most
 ECO_ROUNDS, 2).
+
+Router stops in the same session
+--------------------------------
+
+The second tile trial, on the same copy of the second pass's routed
+database with the SDC read after the SPEF, repaired 3 setup, 160 slew and
+180 hold endpoints (204 hold buffers, 15 slew buffers, 63 and 8 resizes).
+The router went from 2,726 markers to 450 and then stopped::
+
+    [ERROR DRT-1231] Pin u_dispatch/hdr_in_data\[200\]$_DFFE_PP_/SE does not have access point
+
+The step then caught the error, removed the wire of that pin's net
+(scan_en_tree_0_409_net, a leaf of the scan-enable tree) and called the
+router again in the same session. It read 14,772 markers after the first
+iteration, then 2,143, and stayed at 462 to 469 from the fourth iteration
+on, with clock nets of the row clock gates among the nets that the markers
+named; the trial was stopped there. So the step no longer calls the router
+again after a stop: it lists the pin's net and fails, and
+flow/common/finish.sh runs the fill step again, whose router then routes
+that net again from the start in a fresh session (record signoff_pass3,
+where the tile's build stopped once on the same net and passed the second
+time). A second call of the router in one session after a call that ended
+normally, as the second round of the step and the flow's own antenna repair
+make, converged in the tile's build (452, 39, 15 and 0 markers).

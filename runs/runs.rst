@@ -140,3 +140,13 @@ abstract are estimates.
      - tile 0 router markers; cluster stopped on DRT-1231 in all three runs
      - tile 15 slews over 320 ps; cluster 203 hold buffers before routing
      - route_eco_trials.rst
+   * - signoff_pass3
+     - cgra_cluster from the second pass's routed database (fill step at 077dc90), cgra_tile rebuilt from synthesis (started at 077dc90, fill step with route_eco.tcl of 7dbb3e2), in the build area, steps of make signoff one by one
+     - routing ECO at both levels, GDS, whole sign-off at each with --record, own checks
+     - cluster +36.7, tile +24.4 (sign-off); flat -59.8 (scan_in[20] into u_cluster2, func)
+     - 0 at both levels
+     - cluster +3.5, tile +2.4 (sign-off); flat -3.6 (out of u_cluster1)
+     - 0 at both levels
+     - 0 router markers at both levels; none in sign-off's routing check or deck
+     - cluster SIGNOFF PASS, 47,990 cells at 58.3%; tile SIGNOFF OPEN, 33,582 cells, 55.2% of its own area, 9 slews over 320 ps
+     - signoff_pass3.rst

@@ -35,8 +35,63 @@ foreach instance $instances {
 
 # Port budgets count from the built tree's mean arrival, which the SDC
 # measures as it is read, so the parasitics come first.
+#
+# That mean is the one of the level's own registers: sign-off of the tile
+# reads each cluster as a block and leaves its registers out. On the flat
+# netlist the SDC's helper (sdc.tcl of signoff) would count every register
+# of the four copies too, and took a register inside a cluster, 50 ps before
+# the tile's mean at FF, as the reference of every port budget (run
+# signoff_pass3). So whenever the SDC reads the helper, the helper's list of
+# register latencies is narrowed to registers outside the copies.
+proc flat_outside_copies {name} {
+  foreach instance $::env(FLAT_INSTANCES) {
+    if {[string match "$instance/*" $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc flat_narrow_helper {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    error "flat timing: the SDC's helper has no ::clock_arrival::latencies"
+  }
+  catch {rename ::clock_arrival::all_latencies ""}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set own {}
+    set left 0
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[flat_outside_copies [sta::get_full_name $pin]]} {
+          dict set own $clock $pin $corners
+        } else {
+          incr left
+        }
+      }
+    }
+    if {$left == 0} {
+      error "flat timing: no register of $::env(FLAT_INSTANCES) among the clock pins"
+    }
+    return $own
+  }
+  set ::flat_helper_narrowed 1
+}
+rename source flat_source
+proc source {args} {
+  set result [uplevel 1 [list flat_source {*}$args]]
+  if {[string match */signoff/sdc.tcl [lindex $args end]]} {
+    flat_narrow_helper
+  }
+  return $result
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+# An SDC without the helper sets no budget against the mean.
+if {[info exists ::flat_helper_narrowed]} {
+  puts "port budgets from the mean of the registers outside $::env(FLAT_INSTANCES)"
+} else {
+  puts "port budgets: the SDC does not read the helper"
+}
 set_propagated_clock [all_clocks]
 
 # Parasitics on every driver that has a load

@@ -10,7 +10,7 @@ four memory PEs (a 256x64 SRAM each) and a 16-port Benes switch, and the
 tile returns it with 32 bits of action metadata on a second 256-bit stream.
 Configuration arrives over APB.
 
-![Routed tile of the second pass: four clusters in two columns around the spine](runs/signoff_pass2_tile.png)
+![Routed tile of the third pass: four clusters in two columns around the spine](runs/signoff_pass3_tile.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking, derived sizes and the outline is
@@ -19,54 +19,50 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
-Second full pass: `make signoff` on a clean clone rebuilt both levels at
-N_CPE = 8 from RTL to GDS, ran `signoff run` whole at each and our own checks
-of the final layouts (record runs/signoff_pass2.rst; cluster built at commit
-fd0e1aa, tile and checks at 1c5b8a1, no cluster input changed between them).
-Neither level is signed off. `cgra_cluster` is SIGNOFF OPEN (25 checks
-passed; open: routing, two M1 router markers, and slack, hold at most 1.8 ps
-short on two scan inputs). `cgra_tile` was SIGNOFF FAIL in `make signoff`
-(19 passed) and SIGNOFF OPEN in the recording run on the same database once
-its new misses stood in the pending list (signoff_pass2). RTL freeze is
-declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every miss
-stands in [signoff/pending](signoff/pending) with its figure, and
-runs/signoff.csv holds the recorded figures.
+Third pass (record runs/signoff_pass3.rst): the repair on the routed
+database ahead of fill (flow/common/route_eco.tcl) ran at both levels, on
+the second pass's routed cluster and on a tile rebuilt from synthesis on the
+new cluster views, and `signoff run` ran whole at each level with
+`--record`. The steps of `make signoff` ran one by one in an existing build
+area, not as one `make signoff` on a clean clone. The cluster's fill step
+ran at commit 077dc90; the tile's build started at 077dc90, and its fill
+step ran with route_eco.tcl as of commit 7dbb3e2, twice, since the router
+stopped once on a pin without an access point (flow/common/finish.sh now
+reruns the step by itself). Sign-off and our own checks ran at 7dbb3e2 and
+later, with no flow input changed.
 
-Since the second pass, a repair on the routed database ahead of fill has
-been written for both levels (flow/common/route_eco.tcl, record
-runs/route_eco_trials.rst). At the cluster, three runs in the flow stopped
-in the router's third iteration on a pin without an access point (DRT-1231
-at u_out_meta.q[9] SI), so the cluster's flow runs without it and the
-cluster stays as on the second pass; a fourth trial that also routed that
-pin's net again got past it and ended with the second pass's two M1 markers.
-At the tile, a trial on a copy of the second pass's routed database routed
-clean but did not close hold, slew or the skid rows' skew; the tile's flow
-now includes the step and two SDC changes (scan_out timed at the clk period,
-the scan_in ports 50 ps tighter), but the tile has not been rebuilt with
-them. Every figure in the table below is still the second pass's.
+`cgra_cluster` is **SIGNOFF PASS** (27 checks passed; setup +36.7 ps, hold
++3.5 ps, no router marker). `cgra_tile` is SIGNOFF OPEN (24 checks passed;
+setup +24.4 ps, hold +2.4 ps): open are the budget run, which fails the
+bench, coverage, mutants and gate-level checks, and slew on 9 pins. RTL
+freeze is declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze).
+Every miss stands in [signoff/pending](signoff/pending) with its figure, and
+runs/signoff.csv holds the recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
-| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +37.1 ps; hold -1.8 ps (TT), -0.8 ps (FF) on 1 or 2 scan inputs | signoff_pass2, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup -5.7 ps (one scan_out path in func mode); hold -10.9 ps on 32 ingress skid-row inputs | signoff_pass2, sign-off |
-| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 47,830 routed) | cluster_n8_place, signoff_pass2 |
-| Instances of the top | about 12,000 | 35,191 routed (four cluster copies and five SRAMs among them) | signoff_pass2 |
-| Cluster utilization | 54% at the start | 53.9% placed, 58.2% routed | scripts/utilization.py, signoff_pass2 |
-| Top utilization | 52% at the start | 51.6% placed, 55.8% routed, of its own area | scripts/utilization.py, signoff_pass2 |
+| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +36.7 ps, hold +3.5 ps | signoff_pass3, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +24.4 ps, hold +2.4 ps | signoff_pass3, sign-off |
+| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 47,990 routed) | cluster_n8_place, signoff_pass3 |
+| Instances of the top | about 12,000 | 33,582 routed (four cluster copies and five SRAMs among them) | signoff_pass3 |
+| Cluster utilization | 54% at the start | 53.9% placed, 58.3% routed | scripts/utilization.py, signoff_pass3 |
+| Top utilization | 52% at the start | 51.6% placed, 55.2% routed, of its own area | scripts/utilization.py, signoff_pass3 |
 | Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster, 1.3% tile | scripts/slvt_share.py, signoff_pass2 |
-| Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py, signoff_pass2 |
-| Clock balance, tile against clusters | clusters' registers at the tile's mean | -18.2 to +52.7 ps at SS (71 to 118 ps late on the first pass) | scripts/clock_tree_report.py, signoff_pass2 |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.13% cluster, 1.65% tile with each cluster's 19.48 mW | sign-off, signoff_pass2 |
+| SLVT share | at most 25% per level | 0% cluster, 1.4% tile | scripts/slvt_share.py, signoff_pass3 |
+| Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py, signoff_pass3 |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | -9.1 to +8.1 ps at SS (-18.2 to +52.7 ps on the second pass) | scripts/clock_tree_report.py, signoff_pass3 |
+| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 24.5 ps at SS) | sign-off, signoff_pass3 |
+| Slew | 320 ps | cluster passes; tile 9 pins at SS up to 331.5 ps (123 up to 412 ps on the second pass) | sign-off, signoff_pass3 |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.127% cluster, 1.65% tile with each cluster's 19.48 mW | sign-off, signoff_pass3 |
 | Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
-| Mutants | 26 of 30, 14 of 20 | cluster bars met; tile 30/30 and 18/20 without the budget run | sign-off, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py, signoff_pass2 |
-| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py, signoff_pass2 |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup -35.7 ps (a scan_in path), hold -10.9 ps; across the cluster edges setup +102.7 ps, hold -2.9 ps on 2 paths | scripts/flat_timing.py, signoff_pass2 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: misses in signoff/pending | `make signoff` |
+| Mutants | 26 of 30, 14 of 20 | cluster 27 of 30 and 16 of 20 (seven survivors without a better test yet); tile 30/30 and 18/20 without the budget run | sign-off, signoff_pass3, coverage_without_budget |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py, signoff_pass3 |
+| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py, signoff_pass3 |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup -59.8 ps (scan_in[20] into u_cluster2, func mode); across the cluster edges setup +70.3 ps, hold -3.6 ps on 33 paths out of u_cluster1 | scripts/flat_timing.py, signoff_pass3 |
+| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS; tile not signed off, misses in signoff/pending | `signoff run`, signoff_pass3 |
 
 ## Use
 
@@ -99,30 +95,36 @@ requires it to reject.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure. The
 main ones: the budget run at 7.19 cycles per header, which also stops the
-tile's coverage and mutants checks (their figures without it are in the
-table); hold a few ps short at both levels after extraction (two scan inputs
-in the cluster, 32 ingress skid-row inputs at the tile); slew over 320 ps on
-the dispatch bus to the clusters; the port skew of one ingress skid-row
-register behind a row clock gate (77.8 ps against 58.8); one scan_out path
-timed at the clk period in func mode; two M1 router markers in the cluster,
-where a MAJIxp5 abuts a NAND5xp2, and one M3 corner-spacing marker at the
-tile. The tile's levels check stays open until the cluster's own run passes.
+tile's coverage, mutants and gate-level budget checks (their figures without
+it are in the table); and slew at the tile, 9 pins on the dispatch bus at SS
+up to 331.5 ps against 320, where one INVx4 drives each header bit to the
+pins of all four clusters and the repair on the routed database resized the
+drivers but did not buffer those nets.
 
-The next pass, from runs/signoff_pass2.rst and runs/route_eco_trials.rst:
-at the cluster, the routing ECO with the net of any pin that stops the
-router (DRT-1231) routed again, and the cause of the two M1 markers read
-from the layout, since padding the MAJIxp5 cells in the ECO did not clear
-them; at the tile, the delay chain ahead of a late clock
-gate trimmed one buffer at a time with the arrival measured again and every
-gated row held to the same target, a larger slew margin on the dispatch bus,
-the scan_out path repaired in the mode that fails it, and the clock balance
-measured again after global routing, where the routed wires to two cluster
-pins came out 30 to 50 ps slower than the placement estimate. The routing
-ECO runs inside the fill step, which `make` runs again when the step's
-script, the tile's edits or its settings change
-(flow/common/stage_inputs.py). Any other hook script that changes does not
-rerun its stage, since the flow's make does not see it: clean that stage's
-results by hand.
+Our own flat timing fails in two ways. Across the cluster edges, hold is
+3.6 ps short on 33 paths from u_cluster1's output registers to u_egress, and
+0.2 ps on one path out of u_cluster2, where sign-off of the tile on the
+cluster's views passes; the flow keeps 20 ps more hold at those tile
+registers, and flat timing reads more than that. Setup is 59.8 ps short in
+func mode from scan_in[20] into u_cluster2: the tile's wire reaches the
+cluster pin at 253 ps of slew, and the hold buffer that the cluster's ECO
+put at that input (HB4xp67) takes 267 ps at that slew, while the cluster's
+view was written with an ideal driver. The flow's 50 ps of extra budget on
+the scan_in ports did not cover it. The check now counts the tile's port
+budgets from the mean of the tile's own registers, as sign-off does; before,
+it counted them from a register inside a cluster and read hold on the
+stream inputs 17.9 ps short (runs/signoff_pass3.rst).
+
+The cluster's mutants check passes its bars, but seven mutants survive
+(runs/signoff_pass3.rst lists them), and none has a better test yet.
+
+The routing ECO runs inside the fill step, which `make` runs again when the
+step's script, the level's edits or its settings change
+(flow/common/stage_inputs.py). Where its router stops on a pin without an
+access point, flow/common/finish.sh runs the step again with that pin's net
+routed from the start. Any other hook script that changes does not rerun its
+stage, since the flow's make does not see it: clean that stage's results by
+hand.
 
 The cluster's bench list takes every run of the tile's bench except `budget`,
 so that its mutants can run. The budget run stays in the tile's list as a
