@@ -104,8 +104,9 @@ Plan findings
        tile_n8_balance still missed by up to 13.5 ps on 123 paths out of the
        clusters, which the flow SDC now covers with 20 ps more hold at the
        tile's port registers. On the second full pass (signoff_pass2) two
-       paths out of u_cluster0 miss by up to 2.9 ps. Open in
-       signoff/pending (flat_timing).
+       paths out of u_cluster0 miss by up to 2.9 ps, and on the third
+       (signoff_pass3) 33 paths out of u_cluster1 by up to 3.6 ps and one
+       out of u_cluster2 by 0.2 ps. Open in signoff/pending (flat_timing).
    * - R10
      - Stacking the flow table (166.6 um) and a header SRAM (84 um) needs
        250.6 um in a 242 um die.
@@ -241,5 +242,5 @@ Further findings
        -8.8 to +9.1 ps of the tile at SS (71 to 118 late before), and flat
        setup went from -66.2 to +35.5 ps. On signoff_pass2 the routed wires
        to two cluster pins came out slower than the estimate, for -18.2 to
-       +52.7 ps at SS; the balance is to be measured again after global
-       routing.
+       +52.7 ps at SS; on signoff_pass3, with the tile rebuilt, they sat
+       within -9.1 to +8.1 ps at SS and -12.6 to +12.6 ps at FF.
