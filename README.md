@@ -118,6 +118,12 @@ stream inputs 17.9 ps short (runs/signoff_pass3.rst).
 The cluster's mutants check passes its bars, but seven mutants survive
 (runs/signoff_pass3.rst lists them), and none has a better test yet.
 
+The next pass, from runs/signoff_pass3.rst: a buffer on each dispatch-bus
+bit between its driver and the cluster pins, added by the tile's edits;
+cluster views written with the input transition that the tile's wires give,
+or those wires held to a lower slew; more hold at the tile registers that
+take a cluster output; and a better test for each surviving mutant.
+
 The routing ECO runs inside the fill step, which `make` runs again when the
 step's script, the level's edits or its settings change
 (flow/common/stage_inputs.py). Where its router stops on a pin without an
