@@ -344,10 +344,11 @@ def budget_case():
 
 # registers
 
-# Context 2 makes exactly the budget of lookups in every memory PE.
+# Context 2 makes exactly the budget of lookups in every memory PE. The bench
+# writes all ones to every word of context 3 after the traffic and reads the
+# implemented bits back.
 REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.lookups_after_others}
 MINU_CONSTANTS = [0x8000, 0x4000, 0xC000, 0x1000]
-MASK_CONTEXT = 3
 
 
 def regs_case():
@@ -382,9 +383,7 @@ def regs_case():
             if compute.b != "imm":
                 case.write(cm.broadcast_address(cm.context_word(context, 2 * pe + 1)), rng.getrandbits(16) | 1)
 
-    # register masks and unused addresses
-    for offset in range(64):
-        case.write(cm.broadcast_address(cm.context_word(MASK_CONTEXT, offset)), 0xFFFFFFFF)
+    # unused addresses
     for word in (0x101, 0x200, 0x3FF):
         case.write(cm.cluster_address(2, word), 0xFFFFFFFF)
     case.write(cm.broadcast_address(cm.WORD_STATUS), 1)
@@ -446,8 +445,6 @@ def regs_case():
         case.read(cm.table_address(index))
         case.read(cm.ADDR_FT_READ_HI)
     for cluster in range(cm.CLUSTERS):
-        for offset in range(64):
-            case.read(cm.cluster_address(cluster, cm.context_word(MASK_CONTEXT, offset)))
         for context in REGS_CONTEXTS:
             for offset in (0, 14, 16, 23, 24, 27, 28, 29, 30, 31) + tuple(range(1, 16, 2)):
                 case.read(cm.cluster_address(cluster, cm.context_word(context, offset)))

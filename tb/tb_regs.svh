@@ -105,6 +105,13 @@
       if (ctx_by_case[w])
         apb_check(cluster_address(cluster, w), ctx_shadow[cluster][w], 32'hFFFF_FFFF, "context register of the case");
 
+    // every word of context 3 after a broadcast of all ones
+    for (int w = 192; w < 256; w++)
+      apb_write(broadcast_address(w), 32'hFFFF_FFFF);
+    for (int c = 0; c < 4; c++)
+      for (int w = 192; w < 256; w++)
+        apb_check(cluster_address(c, w), context_mask(w), 32'hFFFF_FFFF, "context word after all ones");
+
     // implemented bits of every register kind, in context 3
     context_words = '{216, 217, 218, 219, 220, 221, 222};
     foreach (context_words[i]) begin
