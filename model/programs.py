@@ -229,9 +229,9 @@ def alu_second(minu_constant=0x8000):
     ]
     tails = [
         Compute("sel", "ring", dest="r1", window=(6, 6)),
+        Compute("passb", "ring"),
         Compute("swap", "ring"),
         Compute("sub", "ring"),
-        Compute("passb", "ring"),
     ]
     return _alu_chains(heads, tails, meta=ALU_SECOND_ACCUMULATOR)
 
