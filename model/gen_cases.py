@@ -344,10 +344,12 @@ def budget_case():
 
 # registers
 
-# Context 2 makes exactly the budget of lookups in every memory PE. The bench
+# Context 3 makes exactly the budget of lookups in every memory PE. The bench
 # writes all ones to every word of context 3 after the traffic and reads the
-# implemented bits back.
-REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.lookups_after_others}
+# implemented bits back. No memory PE word of the long slot in context 2 holds
+# all the bits of another, so a read-back that ORs in a second one shows.
+REGS_CONTEXTS = {0: pg.alu_first, 1: pg.alu_second, 2: pg.long_slot, 3: pg.lookups_after_others}
+LONG_SLOT_CONTEXT = 2
 MINU_CONSTANTS = [0x8000, 0x4000, 0xC000, 0x1000]
 
 
@@ -428,7 +430,7 @@ def regs_case():
             if rng.random() < 0.08:
                 send(rng.choice(misses), 0)
             else:
-                context = rng.choice([0, 1, 2, 2])
+                context = rng.choice([0, 1, 3, 3])
                 send(rng.choice(flows[context]), context)
 
     mixed(40)
@@ -436,6 +438,10 @@ def regs_case():
     # packets n and n + 4 follow a slot that leaves r0 non-zero.
     for _ in range(12):
         send(rng.choice(flows[1]), 1)
+    # Two 64-step slots in a row on every cluster. The second starts while the
+    # egress waits for the first, and the packet after it starts at once.
+    for _ in range(8):
+        send(rng.choice(flows[LONG_SLOT_CONTEXT]), LONG_SLOT_CONTEXT)
     mixed(40)
 
     # read back

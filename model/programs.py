@@ -296,3 +296,46 @@ def access_errors(mask=LOOKUP_MASK):
         1: Memory("lookup", start=2, count=8),
         2: Memory("read", "header", start=0, count=1, first=0),
     }, mask)
+
+
+# A 64-step slot with corners that the other programs leave out.
+#
+# Memory PE 3 reads and rewrites one halfword in step 0. Both accesses are
+# suppressed, and the error bit is this packet's alone: at L = 64 the step after
+# the last one wraps to step 0, so a check that runs past the slot's end would
+# mark the next packet as well.
+#
+# Memory PE 0 makes sixteen lookups from step 8, through a mask on its own data,
+# only to hold its port. The outbox reads the previous packet's rows in the
+# first steps of this slot, so its last row in memory PE 0 waits behind the
+# lookups, and the header must not leave before that row is read.
+#
+# Memory PEs 1 and 2 rewrite beats 1 and 2 of their slices from two chains. In
+# the first, PE 7 forms the ones' complement sum with an immediate, which
+# carries for most data, and PE 4 selects it once its r1 holds the nonzero
+# constant of PE 5, written in step 5. In the second, PE 3 keeps its result in
+# r1 and takes B from r0, which no window writes, so it passes its data
+# unchanged and shows zero in the metadata.
+
+LONG_SLOT_ADDEND = 0xC35A
+LONG_SLOT_CONSTANT = 0x5A0F
+LONG_SLOT_META = 3
+
+
+def long_slot():
+    compute = {
+        0: Compute("and", "imm", LOOKUP_MASK_ROWS_0_7),
+        2: Compute("pass"),
+        3: Compute("xor", "r0", dest="r1", window=(4, 6)),
+        4: Compute("sel", "ring", dest="r1", window=(5, 5)),
+        5: Compute("passb", "imm", LONG_SLOT_CONSTANT),
+        7: Compute("addc", "imm", LONG_SLOT_ADDEND),
+    }
+    routes = {0: MPE0, MPE0: 0, 7: MPE1, 4: 7, MPE1: 4, 3: MPE2, 2: 3, MPE2: 2}
+    memory = {
+        0: Memory("lookup", start=8, count=16),
+        1: Memory("rmw", "header", start=1, count=4, first=4, rewrite=8),
+        2: Memory("rmw", "header", start=1, count=4, first=8, rewrite=8),
+        3: Memory("rmw", "header", start=0, count=1, first=3, rewrite=0),
+    }
+    return Program(64, LONG_SLOT_META, compute, memory, routes)

@@ -526,6 +526,60 @@ def window_coverage():
     expect(subtracting == set(range(cm.N_CPE)), "compute PEs %s never subtract", sorted(set(range(cm.N_CPE)) - subtracting))
 
 
+def ones_complement_sum(a, b):
+    total = a + b
+    return (total & 0xFFFF) + (total >> 16)
+
+
+@check
+def long_slot_corners():
+    rng = random.Random(23)
+    cluster = cm.Cluster()
+    fill_flow_state(cluster, rng)
+    load(cluster, pg.long_slot(), 2)
+    load(cluster, pg.alu_first(), 0)
+    carries = 0
+    for n in range(40):
+        header = random_header(rng)
+        trace = []
+        desc = cm.descriptor(0, False, False, 2, rng.randrange(128), rng.getrandbits(8))
+        beats, meta = cluster.run(cm.beats_from_header(bytes(header)), desc, trace)
+        out = cm.header_from_beats(beats)
+        expect(len(trace) == 64, "the slot runs %d steps", len(trace))
+        expect(meta & 0x8000 and cluster.sticky, "packet %d: the step-0 stream leaves the error bit clear", n)
+        expect(meta >> 16 == 0, "packet %d: PE 3 shows %04x in the last step", n, meta >> 16)
+        expected = bytearray(header)
+        for q in range(4):
+            word = header[40 + 2 * q] | (header[41 + 2 * q] << 8)
+            carries += word + pg.LONG_SLOT_ADDEND > 0xFFFF
+            expected[40 + 2 * q:42 + 2 * q] = ones_complement_sum(word, pg.LONG_SLOT_ADDEND).to_bytes(2, "little")
+        expect(out == expected, "packet %d: bytes 40 to 47 %s, expected %s; bytes 80 to 87 %s, expected %s",
+               n, out[40:48].hex(), expected[40:48].hex(), out[80:88].hex(), header[80:88].hex())
+        expect(all(r0[3] == 0 for _, _, _, r0, _ in trace), "packet %d: r0 of PE 3 changed", n)
+        expect(trace[-1][4][4] == pg.LONG_SLOT_CONSTANT, "packet %d: r1 of PE 4 holds %04x", n, trace[-1][4][4])
+
+        # the error bit stays with the packet that broke the rule
+        _, meta = run(cluster, random_header(rng), 0)
+        expect(not meta & 0x8000, "packet %d: the next packet carries the error bit", n)
+    expect(0 < carries < 160, "%d of 160 sums carry", carries)
+
+    # an r1 window that writes r0 too, and a select that ignores r1, both show
+    headers = [random_header(rng) for _ in range(8)]
+
+    def egress(program):
+        other = cm.Cluster()
+        fill_flow_state(other, random.Random(24))
+        load(other, program, 2)
+        return [run(other, h, 2) for h in headers]
+
+    reference = egress(pg.long_slot())
+    for pe, change in ((3, {"dest": "r0"}), (4, {"op": "passb"}), (7, {"op": "add"})):
+        mutant = pg.long_slot()
+        for key, value in change.items():
+            setattr(mutant.compute[pe], key, value)
+        expect(egress(mutant) != reference, "long_slot: compute PE %d with %s leaves the egress alike", pe, change)
+
+
 @check
 def programs_fit():
     rng = random.Random(21)
