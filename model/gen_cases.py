@@ -438,8 +438,9 @@ def regs_case():
     # packets n and n + 4 follow a slot that leaves r0 non-zero.
     for _ in range(12):
         send(rng.choice(flows[1]), 1)
-    # Two 64-step slots in a row on every cluster. The second starts while the
-    # egress waits for the first, and the packet after it starts at once.
+    # Two 64-step slots in a row on every cluster. On cluster 1, whose ALU slots
+    # are as long, each starts while the egress waits for the packet before it,
+    # and on every cluster the packet after the second starts at once.
     for _ in range(8):
         send(rng.choice(flows[LONG_SLOT_CONTEXT]), LONG_SLOT_CONTEXT)
     mixed(40)
