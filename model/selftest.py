@@ -563,7 +563,7 @@ def long_slot_corners():
         expect(not meta & 0x8000, "packet %d: the next packet carries the error bit", n)
     expect(0 < carries < 160, "%d of 160 sums carry", carries)
 
-    # an r1 window that writes r0 too, and a select that ignores r1, both show
+    # an r1 window that also writes r0, a select that ignores r1 and a sum without its end-around carry all show
     headers = [random_header(rng) for _ in range(8)]
 
     def egress(program):
