@@ -516,7 +516,9 @@ program, because the inbox and outbox moves take 8 and configuration one. The
 cluster suppresses any stream or lookup step outside steps 1 to L-4, and any
 access after the first L-9, and sets the sticky error bit (``STATUS[0]``) and
 the packet's metadata error bit. A suppressed step delivers zero, writes
-nothing and leaves W unchanged.
+nothing and leaves W unchanged. A slot has only steps 0 to L-1, so a stream
+configured to run past step L-1 simply ends with the slot, and the steps
+that would follow set no error bit.
 
 SRAM port order. In each cycle a memory PE's SRAM port serves one of:
 
