@@ -150,3 +150,13 @@ abstract are estimates.
      - 0 router markers at both levels; none in sign-off's routing check or deck
      - cluster SIGNOFF PASS, 47,990 cells at 58.3%; tile SIGNOFF OPEN, 33,582 cells, 55.2% of its own area, 9 slews over 320 ps
      - signoff_pass3.rst
+   * - mutants_cluster_regs
+     - cgra_cluster RTL through the tile's bench, 8bce442 against f5731d5
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 30/30 and 20/20 (27/30 and 16/20 before), same draw
+     - mutants_cluster_regs.rst
