@@ -124,13 +124,21 @@ cluster-final-audit: $(CELLS_DIR)/approved.txt
 # Views for the tile: the abstract, Liberty for each corner in a session of
 # its own, since with several corners loaded every view gets the slow clock
 # to output, and the boundary registers' clock latency at each corner.
+# The view's setup arcs are found at VIEW_INPUT_SLEW_PS on every data input,
+# and the view then holds those inputs to it. Flat timing of the third pass
+# read setup 59.8 ps short into a cluster scan input that the tile's wire
+# reached at 253 ps of slew, where the view had been found at an ideal edge.
+VIEW_INPUT_SLEW_PS = 250
 CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_RESULTS)/,cgra_cluster.lef cgra_cluster_slow.lib cgra_cluster_typ.lib cgra_cluster_fast.lib \
 	cgra_cluster_slow.latency cgra_cluster_typ.latency cgra_cluster_fast.latency)
 cluster-views: $(CLUSTER_VIEW_FILES)
-$(CLUSTER_VIEW_FILES): $(CLUSTER_FINAL_ODB) flow/cgra_cluster/views.tcl
+$(CLUSTER_VIEW_FILES): $(CLUSTER_FINAL_ODB) flow/cgra_cluster/views.tcl flow/cgra_cluster/view_limits.py
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(CLUSTER_ORFS) CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  VIEW_CORNER=$$corner VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) $(CLUSTER_ORFS) CORNERS=$$corner \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/cgra_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	  python3 flow/cgra_cluster/view_limits.py $(CLUSTER_RESULTS)/cgra_cluster_$$corner.lib \
+	    --max-transition $(VIEW_INPUT_SLEW_PS) --skip clk; \
 	done
 
 # make signoff passes SIGNOFF_RECORD = --record, which writes the run's figures

@@ -31,7 +31,8 @@ TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 	tile-early tile-audit tile-image tile-report tile-clean tile-cts tile-grt tile-final tile-final-audit tile-final-report tile-signoff
 
 tile-cluster-views: cluster-place
-	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) flow/cgra_tile/cluster_views.sh $(CLUSTER_RESULTS) $(TILE_CLUSTER_WORK)
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) \
+	  flow/cgra_tile/cluster_views.sh $(CLUSTER_RESULTS) $(TILE_CLUSTER_WORK)
 
 # ORFS does not see the dont-use list as an input, so a new list restarts the
 # flow from synthesis.

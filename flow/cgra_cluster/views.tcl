@@ -1,15 +1,48 @@
 # Cluster abstract and timing view at one corner (VIEW_CORNER)
 
+# The block's SDC puts a driving cell on every input. On the clock port it
+# adds about 25 ps to every arc, which reads hold at the tile that much better
+# than flat timing does, and set_drive does not take a driving cell away. The
+# views are written from a copy of the SDC without those lines.
+set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc_lines [split [read $sdc_in] "\n"]
+close $sdc_in
+set kept {}
+set dropped 0
+foreach line $sdc_lines {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {$dropped == 0} {
+  error "views: no set_driving_cell in 6_final.sdc"
+}
+set sdc_out [open $::env(RESULTS_DIR)/6_final_views.sdc w]
+puts $sdc_out [join $kept "\n"]
+close $sdc_out
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_final_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
-# The tile gives the clock its own source latency. The driving cell of the
-# clock port would add about 25 ps to every arc, which reads hold at the tile
-# that much better than flat timing does.
+# The tile gives the clock its own source latency and an ideal edge at the
+# pin. The setup and hold arcs of the view are single values, so they hold
+# only for the input slew they were found at. Setup is found at the slew
+# that the view then allows at each data input (view_limits.py), and hold at
+# an ideal edge, the worst case for each.
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [all_inputs]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition 0 [get_ports clk]
+set_input_transition -max $::env(VIEW_INPUT_SLEW_PS) $data_inputs
+set_input_transition -min 0 $data_inputs
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/cgra_cluster_$corner.lib

@@ -78,8 +78,12 @@ fi
 
 # One session a corner, so that the fast view keeps its own clock to output.
 # Sign-off also wants the typical corner, which the cluster's flow leaves out.
+# The data inputs get the final views' slew limit, so that the tile's
+# placement repairs against the same pins.
 for corner in slow typ fast; do
   "${orfs[@]}" ABSTRACT_SOURCE=$stage CORNERS=$corner \
     TYP_LIB_FILES='$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)' do-generate_abstract
+  python3 flow/cgra_cluster/view_limits.py "$views/cgra_cluster_$corner.lib" \
+    --max-transition "${VIEW_INPUT_SLEW_PS:?}" --skip clk
 done
 echo "cluster views: early abstract from the cluster's $(basename "$newest_input"), through $stage"
