@@ -181,7 +181,7 @@ def clock_root(iterm, seen=None):
 
 def next_in_chain(net, depth=0):
     """The scan_out port, scan flop or cluster chain that a chain net feeds, through
-    up to four buffers; a scan pin on the net itself wins over one behind a buffer."""
+    up to twelve buffers; a scan pin on the net itself wins over one behind a buffer."""
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
             return "end", bterm
@@ -192,7 +192,7 @@ def next_in_chain(net, depth=0):
     for iterm in inputs:
         if iterm.getInst().getMaster().getName() == "cgra_cluster" and iterm.getMTerm().getName().startswith("scan_in"):
             return "cluster", iterm
-    if depth < 4:
+    if depth < 12:
         for iterm in inputs:
             inst = iterm.getInst()
             outputs = signal_iterms(inst, "OUTPUT")

@@ -73,6 +73,14 @@ export SCAN_NO_CHAIN_END = *_sync*stage1* *stage1_n*
 # which the cluster's views run measured (cts_balance.tcl).
 export CTS_BALANCE_TCL = $(TILE_DIR)/cts_balance.tcl
 
+# Global route
+# On the third pass the repair after global routing held the dispatch bus to
+# 288 ps, 10% under the cells' 320 ps, and the routed layout read up to
+# 331.5 ps on those nets, where the repair on the routed database resized the
+# drivers and inserted no buffer. The tile keeps a quarter of each limit in
+# hand at global route, while buffers can still be placed.
+export GRT_SLEW_MARGIN = 25
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
 
