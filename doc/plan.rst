@@ -134,6 +134,24 @@ both levels count from the mean register arrival, which the SDC reads again
 once the tree is built, so the insertion delay of either level does not eat
 into the budget across the boundary.
 
+Timing views. The cluster's Liberty view is written from the extracted layout
+in one session per corner, since with several corners loaded the fast view
+gets the slow clock to output. The block's SDC puts a driving cell
+(BUFx2) on every input, and on the clock port that cell's delay goes into
+every arc of the view, while at the tile the tile's own buffer drives that
+pin. ``set_drive 0`` does not take a driving cell away, so the view is
+written from a copy of the SDC without the ``set_driving_cell`` lines. The
+setup and hold arcs of a view are single values, found at one input slew.
+Setup is found at 250 ps on every data input and hold at an ideal edge, the
+worst case of each, and the view gives each data input a ``max_transition``
+of 250 ps, so that the tile's repair and sign-off hold the wires into the
+cluster to the slew the view was found at. The third pass's view was found
+at the driving cell's edge of about 11 ps and set no such limit, and it read
+a scan path 59.8 ps better than flat timing, where the tile's wire reached
+the cluster's pin at 253 ps (record signoff_pass3). On the cluster's tree
+database of the fourth pass the view's clock path at SS fell from 362.9 to
+309.6 ps once the driving cell was left out (record tile_views_trials).
+
 Repair after routing. The flow's last repair runs after global routing, on
 estimated parasitics, and keeps 4 ps of hold and 10% of slew in hand. On the
 second pass the extracted layouts still read hold up to 10.9 ps short at the
@@ -157,6 +175,12 @@ iteration cleared. The tile's edit takes delay buffers out of the chain
 ahead of any clock gate whose latest register lies more than 40 ps after the
 mean register arrival at SS, until it lies 15 ps after (records
 route_eco_trials and signoff_pass3).
+
+The tile's repair after global routing keeps 25% of slew in hand, not 10%.
+On the third pass it had held the dispatch bus to 288 ps, and the extracted
+layout read up to 331.5 ps on those nets, each of which runs from one driver
+in the spine to the pins of all four clusters. The repair on the routed
+database resized those drivers but inserted no buffer.
 
 Scan
 ----
