@@ -160,3 +160,13 @@ abstract are estimates.
      - n/a
      - mutants 30/30 and 20/20 (27/30 and 16/20 before), same draw
      - mutants_cluster_regs.rst
+   * - tile_views_trials
+     - cgra_tile on early cluster views of the fourth pass's cluster tree database, scratch work area, 6 threads unless noted, f5731d5 with the changes of a3d6c54 and 2f39ad6
+     - global route (trial 5); placement for trials 1 to 4
+     - -14.2 (flow SDC, global-route parasitics; estimate)
+     - -22.6
+     - +3.7
+     - 0
+     - not routed
+     - 698 slew buffers and 404 hold buffers at global route; 4 slews over their limits; trials 2 and 3 diverged in global placement
+     - tile_views_trials.rst

@@ -39,6 +39,20 @@ freeze is declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze).
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 runs/signoff.csv holds the recorded figures.
 
+Since the third pass the cluster's timing views and the tile's flow have
+changed (commits a3d6c54 and 2f39ad6, records tile_views_trials and
+mutants_cluster_regs): the views leave out the SDC's driving cell, which
+`set_drive 0` had not taken away, find setup at 250 ps of input slew and
+hold each data input to 250 ps; the tile's placement reads the SDC again
+after the scan swap, which had dropped the swapped flops from the
+exceptions between clk and apb_clk; the tile's repair after global routing
+keeps 25% of slew in hand; and the regs run now catches the cluster's seven
+surviving mutants. The tile has been tried to global route on early views
+with these changes, not yet built on the routed cluster's views, so the
+tile's figures below are still the third pass's, from the flow as of commit
+7dbb3e2. The fourth pass rebuilds both levels from the checkout on a new
+machine; the cluster was still routing when this was written.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
@@ -58,7 +72,7 @@ runs/signoff.csv holds the recorded figures.
 | Slew | 320 ps | cluster passes; tile 9 pins at SS up to 331.5 ps (123 up to 412 ps on the second pass) | sign-off, signoff_pass3 |
 | IR drop | 0.8% cluster, 2.2% top, 3% together | 0.127% cluster, 1.65% tile with each cluster's 19.48 mW | sign-off, signoff_pass3 |
 | Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
-| Mutants | 26 of 30, 14 of 20 | cluster 27 of 30 and 16 of 20 (seven survivors without a better test yet); tile 30/30 and 18/20 without the budget run | sign-off, signoff_pass3, coverage_without_budget |
+| Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20; tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
 | Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py, signoff_pass3 |
 | Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py, signoff_pass3 |
 | Flat timing across the hierarchy | setup at SS, hold at FF | setup -59.8 ps (scan_in[20] into u_cluster2, func mode); across the cluster edges setup +70.3 ps, hold -3.6 ps on 33 paths out of u_cluster1 | scripts/flat_timing.py, signoff_pass3 |
@@ -109,20 +123,27 @@ registers, and flat timing reads more than that. Setup is 59.8 ps short in
 func mode from scan_in[20] into u_cluster2: the tile's wire reaches the
 cluster pin at 253 ps of slew, and the hold buffer that the cluster's ECO
 put at that input (HB4xp67) takes 267 ps at that slew, while the cluster's
-view was written with an ideal driver. The flow's 50 ps of extra budget on
-the scan_in ports did not cover it. The check now counts the tile's port
+view was found at its driving cell's edge of about 11 ps. The flow's 50 ps
+of extra budget on the scan_in ports did not cover it. The check now counts the tile's port
 budgets from the mean of the tile's own registers, as sign-off does; before,
 it counted them from a register inside a cluster and read hold on the
 stream inputs 17.9 ps short (runs/signoff_pass3.rst).
 
-The cluster's mutants check passes its bars, but seven mutants survive
-(runs/signoff_pass3.rst lists them), and none has a better test yet.
+The seven mutants that survived the cluster's check on the third pass are
+now caught by the regs run (30 of 30 and 20 of 20, record
+mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
+headers only, so a change of the RTL's timing could hide it again.
 
-The next pass, from runs/signoff_pass3.rst: a buffer on each dispatch-bus
-bit between its driver and the cluster pins, added by the tile's edits;
-cluster views written with the input transition that the tile's wires give,
-or those wires held to a lower slew; more hold at the tile registers that
-take a cluster output; and a better test for each surviving mutant.
+The next pass: the tile built on the routed cluster's new views, to see
+whether the slew held at the cluster pins and the views' driving cell taken
+out close the flat setup and hold misses and the dispatch-bus slews. On early
+views at global route (record tile_views_trials) the dispatch bus stayed
+under 200 ps at the cluster pins, but two cluster scan inputs stood at
+334.2 ps and 256.7 ps against the views' 250 ps, where the early view gives
+the pin 27.7 fF, and two nets in u_header_buffer and u_egress over 320 ps.
+The tile's global placement ends its routability rounds short of target on
+every run and diverged twice in those trials, before the SDC was read again
+at placement.
 
 The routing ECO runs inside the fill step, which `make` runs again when the
 step's script, the level's edits or its settings change
