@@ -72,6 +72,18 @@ proc free_output {bterm} {
   }
 }
 
+# A port's buffer goes in the core beside the port's pin. Placed at the
+# chain's first flop, it left the cluster's scan_in nets 82 to 157 um long
+# ahead of their first cell, which gave each pin up to 27.7 fF and the tile's
+# wire into it up to 334 ps of slew.
+proc pin_location {block bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
 proc add_buffer {block master name input output location} {
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
@@ -133,7 +145,7 @@ foreach spec $::env(SCAN_CHAINS) {
     }
     if {[llength [$in_net getITerms]] > 0} { utl::error FLW 916 "scan_in\[$index\] already drives logic" }
     set previous [odb::dbNet_create $block "scan_chain${index}_in"]
-    add_buffer $block $buffer_master "scan_in${index}_buffer" $in_net $previous [[lindex $members 0] getLocation]
+    add_buffer $block $buffer_master "scan_in${index}_buffer" $in_net $previous [pin_location $block $scan_in]
 
     foreach inst $members {
       [$inst findITerm SI] connect $previous
@@ -148,7 +160,7 @@ foreach spec $::env(SCAN_CHAINS) {
     free_output $scan_out
     set out_net [odb::dbNet_create $block "scan_out${index}_port"]
     $scan_out connect $out_net
-    add_buffer $block $buffer_master "scan_out${index}_buffer" $previous $out_net [[lindex $members end] getLocation]
+    add_buffer $block $buffer_master "scan_out${index}_buffer" $previous $out_net [pin_location $block $scan_out]
     utl::info FLW 917 "chain $index on $clock: [llength $members] flops"
   }
 }

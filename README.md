@@ -144,12 +144,14 @@ the pin 27.7 fF, and two nets in u_header_buffer and u_egress over 320 ps.
 The tile's global placement ends its routability rounds short of target on
 every run and diverged twice in those trials, before the SDC was read again
 at placement. The 27.7 fF comes from the cluster's scan stitching
-(flow/common/scan_stitch.tcl), which puts each scan_in port buffer at the
-chain's first flop, so the port's net runs 82 to 157 um inside the cluster
-(its tree database of the fourth pass) before its first cell. Putting that
-buffer at the pin, and the scan_out buffer likewise, is the next change to
-the cluster's flow; it moves the cluster's placement, so its results from
-placement on must be made again.
+(flow/common/scan_stitch.tcl), which put each scan_in port buffer at the
+chain's first flop, so the port's net ran 82 to 157 um inside the cluster
+(its tree database of the fourth pass) before its first cell. The stitching
+now puts the scan_in and scan_out buffers beside their pins (commit after
+27bd00e). That moves both levels' placement, and the hook is not an input
+that the flow's make sees, so the cluster that the fourth pass was routing
+(built with the older stitching) must be made again from placement: remove
+its results from 3_3_place_gp on, or the whole cluster work area.
 
 The routing ECO runs inside the fill step, which `make` runs again when the
 step's script, the level's edits or its settings change
