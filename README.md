@@ -147,8 +147,8 @@ at placement. The 27.7 fF comes from the cluster's scan stitching
 (flow/common/scan_stitch.tcl), which put each scan_in port buffer at the
 chain's first flop, so the port's net ran 82 to 157 um inside the cluster
 (its tree database of the fourth pass) before its first cell. The stitching
-now puts the scan_in and scan_out buffers beside their pins (commit after
-27bd00e). That moves both levels' placement, and the hook is not an input
+now puts the scan_in and scan_out buffers beside their pins (commit
+9a55182). That moves both levels' placement, and the hook is not an input
 that the flow's make sees, so the cluster that the fourth pass was routing
 (built with the older stitching) must be made again from placement: remove
 its results from 3_3_place_gp on, or the whole cluster work area.
