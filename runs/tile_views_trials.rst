@@ -99,6 +99,20 @@ data pin has about 2.6 fF), driven by one BUFx24 about 100 um away. How much
 the final view's scan inputs carry is still to be read. The dispatch bus
 stayed under 200 ps at every cluster pin at this stage.
 
-Not run: the trials did not reach detailed routing, and the final cluster
-views were not ready, so neither the routed slews nor flat timing were
-read.
+Cluster rebuild
+---------------
+
+The cluster's rebuild from the checkout at commit f5731d5 repeated the
+second pass's build step for step: 2,667 hold buffers after the tree, 761
+after global routing, no overflow (M2 41.55%, M3 42.36%), and detailed
+routing's violations after each iteration 23,226, 5,012, 4,338 and 228, as
+on the second pass. The early view above came from that build's placement.
+Its scan_in port buffers sat at the chains' first flops, 82 to 157 um from
+their pins, which is where the 27.7 fF comes from. The scan stitching now
+puts those buffers beside their pins (commit 9a55182), so this build was
+stopped in its fourth routing iteration, and the cluster was started again
+from global placement.
+
+Not run: the trials did not reach detailed routing, and no cluster views of
+a routed layout were written, so neither the routed slews nor flat timing
+were read.
