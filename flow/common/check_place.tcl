@@ -147,6 +147,30 @@ foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   if {[$si getNet] eq "NULL"} { fail "scan: [$inst getName] has no SI" }
 }
+# The SI pin or scan_out port that a chain net reaches, directly or through
+# the buffers that repair puts on a long port net
+proc chain_next {net depth} {
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} { return [list port [$port getName]] }
+  }
+  set buffers {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    switch [[$load getMTerm] getName] {
+      SI { return [list flop $inst] }
+      A { if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers [[$inst findITerm Y] getNet] } }
+    }
+  }
+  if {$depth < 12} {
+    foreach output $buffers {
+      if {$output eq "NULL"} continue
+      set found [chain_next $output [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
 set chained 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
@@ -154,27 +178,15 @@ foreach bterm [$block getBTerms] {
   set length 0
   set reached ""
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    set buffers {}
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      switch [[$load getMTerm] getName] {
-        SI { set next [[$inst findITerm QN] getNet] }
-        A { if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers [[$inst findITerm Y] getNet] } }
-      }
+    set found [chain_next $net 0]
+    if {$found eq ""} break
+    lassign $found kind item
+    if {$kind eq "port"} {
+      set reached $item
+      break
     }
-    if {$next ne "NULL"} {
-      incr length
-      set net $next
-      continue
-    }
-    # The chain leaves through a buffer to its scan_out, or into its first flop.
-    foreach output $buffers {
-      foreach port [$output getBTerms] { set reached [$port getName] }
-      if {$reached eq "" && $length == 0} { set next $output }
-    }
-    if {$reached ne "" || $next eq "NULL"} break
-    set net $next
+    incr length
+    set net [[$item findITerm QN] getNet]
   }
   incr chained $length
   if {$reached ne "scan_out\[$index\]"} { fail "scan: chain $index does not reach scan_out\[$index\]" }
