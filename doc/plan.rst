@@ -190,6 +190,8 @@ and no lockup latch. The cluster has 8,085 flops at eight compute PEs, so it
 has six chains. The tile has six ``clk`` chains and one ``apb_clk``
 chain of its own, and passes the clusters' 24 chains straight to its pins.
 ``scan_en`` and ``test_mode`` cross the cluster boundary without registers.
+Each chain's scan_in and scan_out port has a BUFx2 beside its pin, so that a
+cluster's scan pins present one small input to the tile's wires.
 
 Sizing
 ------
