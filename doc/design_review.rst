@@ -106,7 +106,11 @@ Plan findings
        tile's port registers. On the second full pass (signoff_pass2) two
        paths out of u_cluster0 miss by up to 2.9 ps, and on the third
        (signoff_pass3) 33 paths out of u_cluster1 by up to 3.6 ps and one
-       out of u_cluster2 by 0.2 ps. Open in signoff/pending (flat_timing).
+       out of u_cluster2 by 0.2 ps. The third pass's views still carried the
+       SDC's driving cell on the clock port, which ``set_drive 0`` had not
+       taken away, in every arc; the views are now written without it
+       (tile_views_trials), and no tile has yet been built on such views.
+       Open in signoff/pending (flat_timing).
    * - R10
      - Stacking the flow table (166.6 um) and a header SRAM (84 um) needs
        250.6 um in a 242 um die.
