@@ -51,7 +51,12 @@ surviving mutants. The tile has been tried to global route on early views
 with these changes, not yet built on the routed cluster's views, so the
 tile's figures below are still the third pass's, from the flow as of commit
 7dbb3e2. The fourth pass rebuilds both levels from the checkout on a new
-machine; the cluster was still routing when this was written.
+machine. Its first cluster build, at commit f5731d5, repeated the second
+pass's counts step for step, and was stopped in detailed routing once the
+scan stitching changed (commit 9a55182); the cluster was then started again
+from global placement (2,587 hold buffers after the tree, 900 after global
+routing, no overflow) and was in detailed routing when this session ended,
+so no fourth-pass sign-off has run at either level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
