@@ -111,7 +111,14 @@ Its scan_in port buffers sat at the chains' first flops, 82 to 157 um from
 their pins, which is where the 27.7 fF comes from. The scan stitching now
 puts those buffers beside their pins (commit 9a55182), so this build was
 stopped in its fourth routing iteration, and the cluster was started again
-from global placement.
+from global placement at commit 088e3d2. The scan_in nets then ran 0.6 to
+2.2 um from pin to buffer, and the placement check, which followed a chain
+through one buffer only, first reported chains 1 and 2 as not reaching
+their scan_out, since repair had buffered the long nets from their last
+flops to the scan_out buffers. It now follows up to twelve. The tree step
+then inserted 2,587 hold buffers and the repair after global routing 900,
+with no overflow (M2 41.34%, M3 42.04%), and detailed routing had started
+when the session ended.
 
 Not run: the trials did not reach detailed routing, and no cluster views of
 a routed layout were written, so neither the routed slews nor flat timing

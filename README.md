@@ -55,8 +55,8 @@ machine. Its first cluster build, at commit f5731d5, repeated the second
 pass's counts step for step, and was stopped in detailed routing once the
 scan stitching changed (commit 9a55182); the cluster was then started again
 from global placement (2,587 hold buffers after the tree, 900 after global
-routing, no overflow) and was in detailed routing when this session ended,
-so no fourth-pass sign-off has run at either level.
+routing, no overflow; record tile_views_trials) and was in detailed routing
+when this session ended, so no fourth-pass sign-off has run at either level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
