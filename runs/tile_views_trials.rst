@@ -120,6 +120,25 @@ then inserted 2,587 hold buffers and the repair after global routing 900,
 with no overflow (M2 41.34%, M3 42.04%), and detailed routing had started
 when the session ended.
 
+CI on commit 088e3d2
+--------------------
+
+The pre-landing run of ``.ci/run`` on a clean clone passed its vectors and
+coverage, and then stopped in the tile's global placement on the early views
+of the restarted cluster::
+
+    [INFO GPL-1012] Total routability artificial inflation: 2046.01 (+54.29%)
+    [INFO GPL-1013] Total timing-driven delta area: 223.08 (+5.92%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+Every run of this tile, in CI and in the trials, had ended its routability
+rounds short of target, and every global route of the placed tile had no
+overflow, so the tile now places without the routability rounds
+(``GPL_ROUTABILITY_DRIVEN = 0``). Run again in the same clone, placement
+converged in 3_3 with one GPL-0324 warning, and the floorplan check passed
+(51.9% of the tile's own area, 31 chains). Whether global routing of the
+tile still has no overflow without those rounds was not read this session.
+
 Not run: the trials did not reach detailed routing, and no cluster views of
 a routed layout were written, so neither the routed slews nor flat timing
 were read.

@@ -50,6 +50,12 @@ export TAP_REACH = 25
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Global placement's routability rounds never reached their target on this
+# tile (14 to 28 rounds, cells inflated up to 54%), while global routing of
+# the placed tile had no overflow on every pass (M3 at 38.7 to 40.6%). After
+# the full inflation one run diverged with GPL-0305 (record
+# tile_views_trials), so the tile places without those rounds.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TILE_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TILE_DIR)/detail_place_pre.tcl
