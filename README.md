@@ -55,8 +55,12 @@ machine. Its first cluster build, at commit f5731d5, repeated the second
 pass's counts step for step, and was stopped in detailed routing once the
 scan stitching changed (commit 9a55182); the cluster was then started again
 from global placement (2,587 hold buffers after the tree, 900 after global
-routing, no overflow; record tile_views_trials) and was in detailed routing
-when this session ended, so no fourth-pass sign-off has run at either level.
+routing, no overflow; record tile_views_trials). That build was stopped in
+detailed routing to leave the machine to the checks before landing, so no
+fourth-pass sign-off has run at either level. The tile now also places
+without the global placer's routability rounds, which never reached their
+target on this tile and, in the last CI run before this change, diverged
+(GPL-0305); global routing of a tile placed so has not been read yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
