@@ -1,17 +1,17 @@
 name,figure,value
 cgra_cluster,bench_cycles_per_header,4
-cgra_cluster,cell_area_um2,6466.46
+cgra_cluster,cell_area_um2,6482.12
 cgra_cluster,core_area_um2,16036
 cgra_cluster,die_area_um2,16310.7
 cgra_cluster,excepted_endpoints,0
 cgra_cluster,exceptions,4
-cgra_cluster,hold_slack_ns,0.003514
+cgra_cluster,hold_slack_ns,0.003096
 cgra_cluster,period_ns,1.176
-cgra_cluster,power_mw,19.4805
-cgra_cluster,setup_slack_ns,0.036696
+cgra_cluster,power_mw,19.5027
+cgra_cluster,setup_slack_ns,0.04626
 cgra_cluster,synth_cells,43548
 cgra_cluster,timed_endpoints,33932
-cgra_cluster,wire_length_um,296504
+cgra_cluster,wire_length_um,296823
 cgra_tile,bench_cycles_per_header,4
 cgra_tile,cell_area_um2,4869.33
 cgra_tile,core_area_um2,90664.9

@@ -102,3 +102,11 @@ stopped in the third (about 70 minutes in, beside the cluster's routing) to leav
 machine to the cluster's fill step and CI. Whether M6 at 10% routes clean
 in detail is therefore still to be read, on the tile's build on the final
 views.
+
+Trial B's detailed routing was run again from its global-route database on
+6 threads (``do-5_2_route`` in the copy of the work area, flow as of commit
+260a10e), beside the cluster's fill step: the same 14,599 violations after
+the initial pass and 1,776 after the first optimization iteration as on 8
+threads, about 40 minutes each. It was stopped in the second iteration once
+the cluster's views were written, to leave the cores to the tile's build on
+them.

@@ -1,0 +1,128 @@
+signoff_pass4
+=============
+
+The fourth pass rebuilds both levels from the checkout on a new machine,
+with the flow's changes since the third pass (README, State). The steps of
+``make signoff`` ran one by one in one build area, not as one ``make
+signoff`` on a clean clone: the cluster was placed at commit 088e3d2, routed
+at 52f37b8 and filled, with its views written, at 260a10e; its sign-off ran
+at 260a10e. Flow threads 6, detailed routing 8. Excerpts of the reports are
+in signoff_pass4_reports.txt and the cluster's layout in
+signoff_pass4_cluster.png.
+
+Cluster
+-------
+
+Routing (``5_2_route``, 3 h 30 min on 8 threads) left one M1 spacing
+marker. The fill step, with the routing ECO (flow/common/route_eco.tcl), ran
+three times:
+
+=========  ====================================================  =============================
+Attempt    Router stopped on (DRT-1231, pin without an access     Net routed again from the
+           point)                                                start in the next attempt
+=========  ====================================================  =============================
+1          scan enable of an inbox row register (q[165])         net5762
+2          D pin of an outbox slice register, in the third       u_seq/u_outbox/_1416_
+           iteration at 70%: ``u_seq/u_outbox/g_row\[2\].g_slice
+           \[0\].u_slice.q\[33\]$_SDFF_PP0_/D``
+3          passed                                                 
+=========  ====================================================  =============================
+
+Each attempt starts from the routed database and makes the same repair; the
+first two took about 50 minutes each to their stop, the third 2 h 39 min in
+all (``Took 9513 seconds``, 707% CPU on 8 threads, 21.1 GB), with the tile's
+detailed-routing trial beside it for its last 80 minutes. On the extracted
+routed layout, with the flow's SDC::
+
+    route_eco: before, on the extracted routed layout
+    worst slack max 8.25
+    worst slack min -0.12
+    [INFO RSZ-0046] Found 187 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 188 hold buffers.
+    route_eco: round 1, 385 nets touched, 196 wires removed
+    [INFO DRT-0199]   Number of violations = 1573.   (iterations 0 to 6: 1573, 1333, 1324, 9, 2, 2, 0)
+    route_eco: no marker left
+    route_eco: after round 1, on the extracted routed layout
+    worst slack max 7.53
+    worst slack min 3.10
+
+One round sufficed, and the router's marker count went to none in its
+seventh iteration, so the step's fresh route of marker nets did not run.
+The edits parted one MAJIxp5/NAND5xp2 pair, as on the third pass.
+
+The views were then written by flow/cgra_cluster/views.tcl, one corner a
+session, without the SDC's driving cell and with setup found at 250 ps of
+input slew. The boundary registers' mean clock latency (659 registers):
+260.0 ps at slow, 195.8 ps at typical, 159.5 ps at fast. The third pass's
+early trial views, with the driving cell, had read 333.6 ps at slow; the
+difference is the driving cell's delay into the clock port.
+
+Sign-off (``make cluster-signoff SIGNOFF_RECORD=--record``, 45 minutes
+beside the tile's build)::
+
+    SIGNOFF PASS cgra_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==============================  =================  =================
+Figure (sign-off report)        Third pass          Fourth pass
+==============================  =================  =================
+Setup slack, func SS            +36.7 ps            +46.3 ps
+Hold slack, func FF             +3.5 ps             +3.1 ps
+Router markers                  0                   0
+Placed cells                    47,990              48,092
+Utilization of the core         58.3%               58.4%
+Wire length                     296,504 um          296,823 um
+Power                           19.48 mW            19.50 mW
+IR drop                         0.127%              0.202% (1.42 mV)
+Port-register skew              24.5 ps             42.2 ps (limit 58.8)
+Clock skew / clock slew         not read            99.4 ps / 55.4 ps
+Lines, branches, mutants        100, 100, 100%      100, 100, 100%
+==============================  =================  =================
+
+The worst setup path is inside a compute PE (``g_cpe[5].u_pe/u_current.q[22]``
+to ``u_datapath.q[25]``); the worst hold path runs between two rows of the
+inbox (``u_seq/u_inbox/g_entry[0].g_row[1]`` to ``g_row[0]``).
+
+Our own checks on the cluster's final layout, each run by hand for the
+cluster alone with the command that its make target gives, narrowed to the
+cluster's arguments (the tile's final layout does not exist yet):
+
+- approved-list audit (``make cluster-final-audit``): 48,096 leaf
+  instances of 179 cells, 0 outside the list;
+- SLVT share (scripts/slvt_share.py): 0.0% of 48,092 functional instances;
+- utilization (scripts/utilization.py): 53.9% at placement (target 54%),
+  58.4% final;
+- scan shift (scripts/scan_shift.py): PASS, 6 chains, longest 1,348 flops,
+  0 errors;
+- four-state reset (scripts/reset_x.py, netlist): PASS, 7 outputs, 3 of them
+  control, none unknown;
+- clock trees (scripts/clock_tree_report.py), the same in both modes:
+  8,089 sinks, insertion delay 267.1 to 367.3 ps at slow (skew 100.2 ps)
+  and 149.7 to 210.4 ps at fast (60.6 ps), the four SRAM clock pins at
+  335.5 to 345.7 ps at slow; worst clock-path slew 96.2 ps, at the root
+  buffer's input, where the SDC sets no clock-path limit.
+
+Flat timing across the hierarchy needs the tile and has not run.
+
+Tile
+----
+
+The tile was built from synthesis on these views (``rm -rf
+build/flow/cgra_tile`` and ``make tile-final tile-final-audit`` at 260a10e).
+The tree step balanced the four cluster clock pins to the tile's mean
+register latency (624.6 ps at SS) with 16 buffers ahead of them; the last
+gaps were -3.8 to +0.2 ps at SS and -15.1 to -5.8 ps at FF. Global routing
+with M6 kept at 10% cleared its overflow in 10 extra rounds (final usage
+M3 37.33%, M5 35.36%, M6 23.89%, no overflow). Its repair then:
+
+- slew: 103 violations, 187 buffers in 94 nets (111 and 232 on the early
+  views of trial B);
+- setup: 8 endpoints, the worst ``u_cluster2/scan_in[1]`` at -22.1 ps,
+  repaired to -13.3 ps at ``u_cluster2/scan_in[5]`` with the flow's SDC,
+  which times the scan_in ports 50 ps tighter than sign-off;
+- hold: 1,080 endpoints under the 4 ps margin (worst -31.4 ps at
+  ``u_egress/data_pin[845]`` SI), repaired to +3.35 ps with 10 buffers
+  (RSZ-0064: not all within the margin).
+
+Detailed routing was still running when this record was written; the tile's
+fill step, sign-off and our own checks of the tile, and flat timing, have
+not run on the fourth pass.

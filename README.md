@@ -19,25 +19,40 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
-Third pass (record runs/signoff_pass3.rst): the repair on the routed
-database ahead of fill (flow/common/route_eco.tcl) ran at both levels, on
-the second pass's routed cluster and on a tile rebuilt from synthesis on the
-new cluster views, and `signoff run` ran whole at each level with
-`--record`. The steps of `make signoff` ran one by one in an existing build
-area, not as one `make signoff` on a clean clone. The cluster's fill step
-ran at commit 077dc90; the tile's build started at 077dc90, and its fill
-step ran with route_eco.tcl as of commit 7dbb3e2, twice, since the router
-stopped once on a pin without an access point (flow/common/finish.sh now
-reruns the step by itself). Sign-off and our own checks ran at 7dbb3e2 and
-later, with no flow input changed.
+Fourth pass (record runs/signoff_pass4.rst): both levels are being rebuilt
+from the checkout on a new machine, with the flow's changes since the third
+pass (below). The steps of `make signoff` ran one by one in one build area,
+not as one `make signoff` on a clean clone.
 
-`cgra_cluster` is **SIGNOFF PASS** (27 checks passed; setup +36.7 ps, hold
-+3.5 ps, no router marker). `cgra_tile` is SIGNOFF OPEN (24 checks passed;
-setup +24.4 ps, hold +2.4 ps): open are the budget run, which fails the
-bench, coverage, mutants and gate-level checks, and slew on 9 pins. RTL
-freeze is declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze).
-Every miss stands in [signoff/pending](signoff/pending) with its figure, and
-runs/signoff.csv holds the recorded figures.
+`cgra_cluster` is **SIGNOFF PASS** on the fourth pass (27 checks passed;
+setup +46.3 ps, hold +3.1 ps, no router marker; sign-off at commit 260a10e).
+It was placed at commit 088e3d2, routed at 52f37b8 in 3 h 30 min on 8
+threads, and filled at 260a10e: the fill step, with the repair on the routed
+database, stopped twice on a pin without an access point (DRT-1231, an inbox
+row register's scan enable and an outbox slice register's D pin), and passed
+on its third attempt with both nets routed again from the start (188 hold
+buffers, router markers 1,573 to none in seven iterations, 2 h 39 min). Its
+views were then written one corner a session. Our own checks of the
+cluster alone pass (audit, SLVT share, utilization, scan shift, four-state
+reset); flat timing needs the tile.
+
+`cgra_tile` has been rebuilt from synthesis on those views through global
+routing (no overflow after 10 rounds with M6 at 10%; after the repair,
+setup -13.3 ps on a scan_in port that the flow times 50 ps tighter than
+sign-off, hold +3.35 ps on the flow's figures), and its detailed routing was
+running when this state was committed. The tile's fill step, its sign-off,
+our own checks of the tile and flat timing have not run on the fourth pass,
+so the tile's figures in the table below are still the third pass's.
+
+Third pass (record runs/signoff_pass3.rst), the tile's latest sign-off:
+`cgra_tile` is SIGNOFF OPEN (24 checks passed; setup +24.4 ps, hold +2.4
+ps): open are the budget run, which fails the bench, coverage, mutants and
+gate-level checks, and slew on 9 pins. Those steps ran one by one in an
+existing build area, from the flow as of commit 7dbb3e2. RTL freeze is
+declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every
+miss stands in [signoff/pending](signoff/pending) with its figure, and
+runs/signoff.csv holds the recorded figures (the cluster's from the fourth
+pass, the tile's from the third).
 
 Since the third pass the cluster's timing views and the tile's flow have
 changed (records tile_views_trials, tile_grt_pass4_trials and
@@ -53,45 +68,30 @@ rounds rerouted clock nets there, which read hold 174 ps short; the tile's
 repair after global routing keeps 25% of slew in hand; and the regs run now
 catches the cluster's seven surviving mutants.
 
-The fourth pass rebuilds both levels from the checkout on a new machine.
-The cluster was placed at commit 088e3d2 (2,587 hold buffers after the
-tree, 900 after global routing, no overflow) and routed at 52f37b8 in 3 h 30
-min on 8 threads, beside the tile's trials, down to one M1 spacing marker;
-its fill step, with the repair on the routed database, parted one MAJIxp5
-and NAND5xp2 pair, and stopped twice on a pin without an access point
-(DRT-1231: the scan enable of an inbox row register, net5762, then the D
-pin of an outbox slice register, u_seq/u_outbox/_1416_); its third attempt,
-with both nets routed again from the start, was running without a result
-when this state was committed. The tile has
-been taken to global route, and into detailed routing, on early cluster
-views only. No fourth-pass sign-off has run at either level, so every
-figure in the table below is still the third pass's, from the flow as of
-commit 7dbb3e2.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
-| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +36.7 ps, hold +3.5 ps | signoff_pass3, sign-off |
+| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
 | Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +24.4 ps, hold +2.4 ps | signoff_pass3, sign-off |
-| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 47,990 routed) | cluster_n8_place, signoff_pass3 |
+| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 48,092 routed) | cluster_n8_place, signoff_pass4 |
 | Instances of the top | about 12,000 | 33,582 routed (four cluster copies and five SRAMs among them) | signoff_pass3 |
-| Cluster utilization | 54% at the start | 53.9% placed, 58.3% routed | scripts/utilization.py, signoff_pass3 |
+| Cluster utilization | 54% at the start | 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
 | Top utilization | 52% at the start | 51.6% placed, 55.2% routed, of its own area | scripts/utilization.py, signoff_pass3 |
 | Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster, 1.4% tile | scripts/slvt_share.py, signoff_pass3 |
-| Approved list | no instance outside it | 0 outside, both final netlists | scripts/audit_cells.py, signoff_pass3 |
+| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (signoff_pass3) | scripts/slvt_share.py |
+| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile signoff_pass3) | scripts/audit_cells.py |
 | Clock balance, tile against clusters | clusters' registers at the tile's mean | -9.1 to +8.1 ps at SS (-18.2 to +52.7 ps on the second pass) | scripts/clock_tree_report.py, signoff_pass3 |
-| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 24.5 ps at SS) | sign-off, signoff_pass3 |
-| Slew | 320 ps | cluster passes; tile 9 pins at SS up to 331.5 ps (123 up to 412 ps on the second pass) | sign-off, signoff_pass3 |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.127% cluster, 1.65% tile with each cluster's 19.48 mW | sign-off, signoff_pass3 |
-| Coverage | 90% of lines and branches | cluster 100% and 100%; tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
-| Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20; tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster, 31 at the tile, at most 1,348 flops | scripts/scan_shift.py, signoff_pass3 |
-| Four-state reset | no control output unknown after reset | pass at both levels, netlist and RTL | scripts/reset_x.py, signoff_pass3 |
+| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile signoff_pass3) | sign-off |
+| Slew | 320 ps | cluster passes (signoff_pass4); tile 9 pins at SS up to 331.5 ps (signoff_pass3; 123 up to 412 ps on the second pass) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile with each cluster's 19.48 mW (signoff_pass3) | sign-off |
+| Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
+| Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (signoff_pass3), at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | pass: cluster netlist (signoff_pass4); both levels, netlist and RTL (signoff_pass3) | scripts/reset_x.py |
 | Flat timing across the hierarchy | setup at SS, hold at FF | setup -59.8 ps (scan_in[20] into u_cluster2, func mode); across the cluster edges setup +70.3 ps, hold -3.6 ps on 33 paths out of u_cluster1 | scripts/flat_timing.py, signoff_pass3 |
-| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS; tile not signed off, misses in signoff/pending | `signoff run`, signoff_pass3 |
+| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile not signed off (signoff_pass3), misses in signoff/pending | `signoff run` |
 
 ## Use
 
@@ -149,20 +149,17 @@ now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps, in this build area or from the checkout: the cluster's fill
-step (`make cluster-final cluster-final-audit cluster-views` takes it up
-where it stopped, with the two nets that stopped its router listed in the
-results folder's 5_3_eco_access_nets.txt; in a new build area that list
-starts empty, and the step may stop on them again, about 50 minutes each),
-the cluster's views and its
-sign-off with `--record`; then the tile built from synthesis on those views
-(`make tile-final`), to read whether its detailed routing with M6 at 10%
-comes clean, whether the slew held at the cluster pins and the views without
-the driving cell close the flat setup and hold misses, and the dispatch-bus
-slews; then the tile's sign-off and our own checks. On early views the tile
-placed without routability rounds, cleared global routing's overflow in 9
-rounds with M6 at 10%, and met hold after the repair on the flow's figures
-(record tile_grt_pass4_trials).
+The next steps, in this build area or from the checkout: the tile's
+detailed routing and fill step (`make tile-final tile-final-audit` takes it
+up from its global-route database; detailed routing restarts from the
+start, since a stopped step keeps nothing), to read whether its detailed
+routing with M6 at 10% comes clean, whether the slew held at the cluster
+pins and the views without the driving cell close the flat setup and hold
+misses, and the dispatch-bus slews; then the tile's sign-off with
+`--record` and our own checks of both levels (`make own-checks-test
+own-checks sim-checks`). In a new build area the cluster's fill step starts
+with an empty list of nets to route again, and may stop on the same two
+pins before it passes, about 50 minutes each.
 
 The early views that flow/cgra_tile/cluster_views.sh makes before the
 cluster is routed carry no boundary latencies, so the tile's tree stops on
