@@ -262,3 +262,18 @@ Further findings
        the repair, on early views. Detailed routing at 10% stopped in its
        third iteration (1,186 violations after two); open until the tile's
        build on the final views routes.
+   * - F14
+     - The cluster's scan pins sit 18 um above its south edge, on the side
+       that faces the spine, and the tile's scan ports on the north edge. The
+       wires to the two south clusters run about 245 um down the spine over
+       the header SRAMs, where no buffer can be placed, and reach
+       u_cluster2/scan_in[5] at 433 ps of slew at global route, against 250 ps
+       in the cluster's views and 320 ps in the specification. Flat timing
+       into the cluster's scan inputs then reads the hold buffers behind those
+       pins slower than the views do.
+     - high
+     - None yet. The south clusters' scan ports are to move to the south
+       edge beside their own column, where the wire is about 30 um.
+     - signoff_pass4: probe of the tile's global-route database; a trial
+       with the flow's 50 ps scan_in margin taken out still read 444 ps.
+       Open.

@@ -17,16 +17,18 @@ Routing (``5_2_route``, 3 h 30 min on 8 threads) left one M1 spacing
 marker. The fill step, with the routing ECO (flow/common/route_eco.tcl), ran
 three times:
 
-=========  ====================================================  =============================
-Attempt    Router stopped on (DRT-1231, pin without an access     Net routed again from the
-           point)                                                start in the next attempt
-=========  ====================================================  =============================
-1          scan enable of an inbox row register (q[165])         net5762
-2          D pin of an outbox slice register, in the third       u_seq/u_outbox/_1416_
-           iteration at 70%: ``u_seq/u_outbox/g_row\[2\].g_slice
-           \[0\].u_slice.q\[33\]$_SDFF_PP0_/D``
-3          passed                                                 
-=========  ====================================================  =============================
+=======  ===============================================  ==========================
+Attempt  Router stopped on (DRT-1231)                     Net routed again next
+=======  ===============================================  ==========================
+1        scan enable of an inbox row register (q[165])    net5762
+2        D pin of an outbox slice register (q[33]), in    u_seq/u_outbox/_1416_
+         the third iteration at 70%
+3        passed
+=======  ===============================================  ==========================
+
+The second stop, in the tool's words::
+
+    [ERROR DRT-1231] Pin u_seq/u_outbox/g_row\[2\].g_slice\[0\].u_slice.q\[33\]$_SDFF_PP0_/D does not have access point
 
 Each attempt starts from the routed database and makes the same repair; the
 first two took about 50 minutes each to their stop, the third 2 h 39 min in
@@ -123,6 +125,41 @@ M3 37.33%, M5 35.36%, M6 23.89%, no overflow). Its repair then:
   ``u_egress/data_pin[845]`` SI), repaired to +3.35 ps with 10 buffers
   (RSZ-0064: not all within the margin).
 
-Detailed routing was still running when this record was written; the tile's
+A probe of that global-route database (our own session: global-route
+parasitics, sign-off's functional case analysis) found three cluster scan
+inputs over the 250 ps that the views allow at their data inputs, the first
+two over the specification's 320 ps as well::
+
+    Pin                                   Limit   Slew  Slack
+    u_cluster2/scan_in[5]                 250.0  433.2 -183.2 (VIOLATED)
+    u_cluster0/scan_in[1]                 250.0  279.6  -29.6 (VIOLATED)
+    u_cluster2/scan_in[0]                 250.0  251.5   -1.5 (VIOLATED)
+
+The probe read constraints/cgra_tile.sdc outside the flow, without the
+port budgets' mean-arrival reference, so only its slews and wire delays are
+used here.
+
+The cluster's scan pins sit 18 um above its south edge on the side that
+faces the spine, and the tile's scan ports on its north edge, at x 151.8 to
+178.7 um. The nets to the two south clusters therefore run about 245 um down
+the spine, across the header SRAMs, where no buffer can be placed::
+
+    scan_in[24] (in)                          9.1  597.1
+    wire4340/Y (BUFx12f_ASAP7_75t_SL)  55.5 fF  22.7  619.7
+    u_cluster2/scan_in[5] (cgra_cluster)     427.5 slew  142.4  762.1
+
+The setup repair, whose worst endpoints were these scan inputs, which the
+flow's SDC times 50 ps tighter than sign-off, had removed 3 buffers
+(RSZ-0059). A trial of the same global-route step in
+a copy of the work area, with the scan_in ports at sign-off's input delay
+(588 ps in place of 638 ps in 4_cts.sdc), removed none and still left
+``u_cluster2/scan_in[1]`` at 444.2 ps behind a BUFx12f that drives 51.1 fF,
+and its setup at -21.8 ps; so the margin is not the cause, the length of the
+wire is. The lead for the next pass is the pin placement: the south
+clusters' scan ports on the south edge beside their own column, where the
+wire to the cluster pin is about 30 um. It was not tried in this pass.
+
+Detailed routing read 16,259 violations after its initial pass (14,599 on
+trial B's early views) and was still running when this record was written; the tile's
 fill step, sign-off and our own checks of the tile, and flat timing, have
 not run on the fourth pass.

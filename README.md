@@ -144,20 +144,31 @@ budgets from the mean of the tile's own registers, as sign-off does; before,
 it counted them from a register inside a cluster and read hold on the
 stream inputs 17.9 ps short (runs/signoff_pass3.rst).
 
+The fourth pass's tile, at global route, leaves the wires from the north
+edge's scan ports to the two south clusters too long to buffer: they run
+about 245 um down the spine over the header SRAMs to cluster pins 18 um
+above the cluster's south edge, and reach u_cluster2/scan_in[5] at 433 ps
+and u_cluster0/scan_in[1] at 280 ps of slew, against 250 ps in the views
+and 320 ps in the specification (record signoff_pass4, read by a probe, not
+by sign-off). With the flow's 50 ps scan_in margin taken out in a trial, the
+slew stayed at 444 ps, so the margin is not the cause. Placing the south
+clusters' scan ports on the south edge beside their column is the next
+step; it has not been tried.
+
 The seven mutants that survived the cluster's check on the third pass are
 now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps, in this build area or from the checkout: the tile's
-detailed routing and fill step (`make tile-final tile-final-audit` takes it
-up from its global-route database; detailed routing restarts from the
-start, since a stopped step keeps nothing), to read whether its detailed
-routing with M6 at 10% comes clean, whether the slew held at the cluster
-pins and the views without the driving cell close the flat setup and hold
-misses, and the dispatch-bus slews; then the tile's sign-off with
-`--record` and our own checks of both levels (`make own-checks-test
-own-checks sim-checks`). In a new build area the cluster's fill step starts
+The next steps: the south clusters' scan ports moved to the south edge
+(flow/cgra_tile/pins.tcl), judged on the tile at global route; then the
+tile's detailed routing and fill step (`make tile-final tile-final-audit`),
+to read whether its detailed routing with M6 at 10% comes clean, whether the
+views without the driving cell close the flat setup and hold misses, and the
+dispatch-bus slews; then the tile's sign-off with `--record` and our own
+checks of both levels (`make own-checks-test own-checks sim-checks`). A
+change to the tile's pins restarts the tile from its floorplan and leaves
+the cluster as it is. In a new build area the cluster's fill step starts
 with an empty list of nets to route again, and may stop on the same two
 pins before it passes, about 50 minutes each.
 
