@@ -272,8 +272,10 @@ Further findings
        into the cluster's scan inputs then reads the hold buffers behind those
        pins slower than the views do.
      - high
-     - None yet. The south clusters' scan ports are to move to the south
-       edge beside their own column, where the wire is about 30 um.
+     - None yet. Either buffers that the flow places at legal sites in the
+       spine's logic channel and south band, or the south clusters' scan
+       ports on the south edge beside their column (about 30 um of wire),
+       which departs from the north-edge test pins of the floorplan.
      - signoff_pass4: probe of the tile's global-route database; a trial
        with the flow's 50 ps scan_in margin taken out still read 444 ps.
        Open.

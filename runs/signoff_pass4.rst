@@ -155,9 +155,14 @@ a copy of the work area, with the scan_in ports at sign-off's input delay
 (588 ps in place of 638 ps in 4_cts.sdc), removed none and still left
 ``u_cluster2/scan_in[1]`` at 444.2 ps behind a BUFx12f that drives 51.1 fF,
 and its setup at -21.8 ps; so the margin is not the cause, the length of the
-wire is. The lead for the next pass is the pin placement: the south
-clusters' scan ports on the south edge beside their own column, where the
-wire to the cluster pin is about 30 um. It was not tried in this pass.
+wire is. The repair's wire buffers (``wire4340``, ``wire15650``) stand near
+the ports. Our reading, which was not checked, is that a buffer that the
+repair puts on the straight path over the SRAMs is moved off them when the
+cells are legalized, far from where the repair meant it. The fix is for the next
+pass and has not been tried: buffers that the flow places at legal sites in
+the spine's logic channel and south band, or the south clusters' scan ports
+on the south edge beside their column (about 30 um of wire), which would
+depart from the plan's north-edge test pins.
 
 Detailed routing read 16,259 violations after its initial pass (14,599 on
 trial B's early views) and was still running when this record was written; the tile's

@@ -151,24 +151,28 @@ above the cluster's south edge, and reach u_cluster2/scan_in[5] at 433 ps
 and u_cluster0/scan_in[1] at 280 ps of slew, against 250 ps in the views
 and 320 ps in the specification (record signoff_pass4, read by a probe, not
 by sign-off). With the flow's 50 ps scan_in margin taken out in a trial, the
-slew stayed at 444 ps, so the margin is not the cause. Placing the south
-clusters' scan ports on the south edge beside their column is the next
-step; it has not been tried.
+slew stayed at 444 ps, so the margin is not the cause. The repair after
+global routing buffers these nets (its wire buffers stand next to the ports)
+but leaves 51 to 56 fF of wire after the last buffer, where the straight
+path lies over the SRAMs. The fix is not yet chosen or tried: buffers that
+the flow places at legal sites along the spine's logic channel and in its
+south band, or the south clusters' scan ports on the south edge, which
+would depart from the plan's north-edge test pins.
 
 The seven mutants that survived the cluster's check on the third pass are
 now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: the south clusters' scan ports moved to the south edge
-(flow/cgra_tile/pins.tcl), judged on the tile at global route; then the
+The next steps: a fix for the long scan wires to the south clusters,
+judged on the tile at global route; then the
 tile's detailed routing and fill step (`make tile-final tile-final-audit`),
 to read whether its detailed routing with M6 at 10% comes clean, whether the
 views without the driving cell close the flat setup and hold misses, and the
 dispatch-bus slews; then the tile's sign-off with `--record` and our own
 checks of both levels (`make own-checks-test own-checks sim-checks`). A
-change to the tile's pins restarts the tile from its floorplan and leaves
-the cluster as it is. In a new build area the cluster's fill step starts
+change to the tile's floorplan or placement restarts the tile from that
+stage and leaves the cluster as it is. In a new build area the cluster's fill step starts
 with an empty list of nets to route again, and may stop on the same two
 pins before it passes, about 50 minutes each.
 
