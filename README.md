@@ -40,7 +40,9 @@ reset); flat timing needs the tile.
 routing (no overflow after 10 rounds with M6 at 10%; after the repair,
 setup -13.3 ps on a scan_in port that the flow times 50 ps tighter than
 sign-off, hold +3.35 ps on the flow's figures), and its detailed routing was
-running when this state was committed. The tile's fill step, its sign-off,
+running when this state was committed. A probe of that database found the
+scan wires to the two south clusters at up to 433 ps of slew at the cluster
+pins (Open items), which the tile's build does not yet fix. The tile's fill step, its sign-off,
 our own checks of the tile and flat timing have not run on the fourth pass,
 so the tile's figures in the table below are still the third pass's.
 
