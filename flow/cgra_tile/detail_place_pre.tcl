@@ -43,3 +43,82 @@ for {set round 0} {$round < 4} {incr round} {
 if {[llength [channel_cells $block]] > 0} {
   utl::error FLW 982 "logic cells stay in the channels after four rounds"
 }
+
+# Scan inputs of the south clusters
+# The scan ports are on the north edge and the clusters' scan pins 18 um
+# above their south edge, so each of these wires runs about 245 um down the
+# spine, over the header SRAMs and the flow table. Placement buffers them
+# near the gap between the cluster rows, but the setup repair after the
+# clock tree took three of those buffers out again, and the buffers that
+# repair put back stood by the ports, since it cannot keep one over the
+# SRAMs. At global route the wires then reached the cluster pins at up to
+# 433 ps of slew, against 250 ps in the cluster's views (run signoff_pass4).
+# So the buffer that drives each of these pins from the gap or south of it
+# is marked dont-touch, and a pin driven from beyond the gap gets a new
+# buffer in the gap, beside the cluster's pin edge.
+set spine_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set spine_margin [expr {round(2.5 * $dbu)}]
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cgra_cluster"} {
+    lappend clusters $inst
+  }
+}
+set row_edges {}
+foreach inst $clusters {
+  lappend row_edges [[$inst getBBox] yMax] [[$inst getBBox] yMin]
+}
+set row_edges [lsort -integer $row_edges]
+set gap_ly [lindex $row_edges 3]
+set gap_uy [lindex $row_edges 4]
+if {[llength $clusters] != 4 || $gap_uy <= $gap_ly} {
+  utl::error FLW 983 "no gap between two rows of clusters"
+}
+
+set kept 0
+set added 0
+foreach inst $clusters {
+  set box [$inst getBBox]
+  if {[$box yMax] > $gap_ly} continue
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[$box xMin] - $spine_margin - [$spine_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $spine_margin}]
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match scan_in* $pin]} continue
+    set net [$iterm getNet]
+    set driver ""
+    set driver_y ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+        set driver_y [lindex [$other getAvgXY] 2]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set driver_y [[[lindex [$bterm getBPins] 0] getBBox] yMin]
+    }
+    if {$driver_y eq ""} {
+      utl::error FLW 984 "[$inst getName]/$pin has no driver"
+    }
+    if {$driver ne "" && $driver_y < $gap_uy} {
+      $driver setDoNotTouch 1
+      incr kept
+      continue
+    }
+    set name "spine_[$inst getName]_[regsub -all {[][]} $pin _]"
+    set buffer [odb::dbInst_create $block $spine_buffer $name]
+    set new_net [odb::dbNet_create $block ${name}net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $iterm connect $new_net
+    $buffer setLocation $x [expr {($gap_ly + $gap_uy) / 2 - [$spine_buffer getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+  }
+}
+utl::info FLW 985 "south clusters' scan inputs: $kept buffers kept, $added added in the gap between the rows"
