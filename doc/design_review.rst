@@ -264,18 +264,18 @@ Further findings
        build on the final views routes.
    * - F14
      - The cluster's scan pins sit 18 um above its south edge, on the side
-       that faces the spine, and the tile's scan ports on the north edge. The
-       wires to the two south clusters run about 245 um down the spine over
-       the header SRAMs, where no buffer can be placed, and reach
-       u_cluster2/scan_in[5] at 433 ps of slew at global route, against 250 ps
-       in the cluster's views and 320 ps in the specification. Flat timing
-       into the cluster's scan inputs then reads the hold buffers behind those
-       pins slower than the views do.
+       that faces the spine, and the tile's scan ports on the north edge, so
+       the wires to the two south clusters run about 245 um down the spine
+       over the header SRAMs and the flow table. Placement buffers them near
+       the gap between the cluster rows, but the tree step's setup repair
+       took three of those buffers out on each south cluster, and at global
+       route u_cluster2/scan_in[5] read 433 ps of slew, against 250 ps in the
+       cluster's views and 320 ps in the specification.
      - high
-     - None yet. Either buffers that the flow places at legal sites in the
-       spine's logic channel and south band, or the south clusters' scan
-       ports on the south edge beside their column (about 30 um of wire),
-       which departs from the north-edge test pins of the floorplan.
-     - signoff_pass4: probe of the tile's global-route database; a trial
-       with the flow's 50 ps scan_in margin taken out still read 444 ps.
-       Open.
+     - The tile's detail-placement hook marks the buffer that drives each
+       of these pins from the gap or south of it dont-touch, and adds one in
+       the gap where the driver lies beyond it
+       (flow/cgra_tile/detail_place_pre.tcl).
+     - signoff_pass4: probe of the tile's global-route database, and trial D
+       with the buffers added (70.7 ps at that pin). Open until the tile's
+       build with the hook is read.

@@ -182,11 +182,11 @@ abstract are estimates.
      - tile_grt_pass4_trials.rst
    * - signoff_pass4
      - cgra_cluster rebuilt on a new machine (placed at 088e3d2, routed at 52f37b8, fill step and views at 260a10e); cgra_tile rebuilt from synthesis on those views at 260a10e, in the build area, steps of make signoff one by one
-     - cluster: routing ECO (third attempt, after two DRT-1231 stops), GDS, views, whole sign-off with --record, own checks of the cluster alone; tile: global route and its repair, detailed routing started
+     - cluster: routing ECO (third attempt, after two DRT-1231 stops), GDS, views, whole sign-off with --record, own checks of the cluster alone; tile: global route and its repair, detailed routing stopped after its first optimization iteration; trials C and D of the tile's global route (scan_in margin out; spine buffers in)
      - cluster +46.3 (sign-off); tile -13.3 after global route's repair with the flow's SDC (u_cluster2/scan_in[5], timed 50 ps tighter than sign-off)
      - 0 (cluster)
      - cluster +3.1 (sign-off); tile +3.35 after global route's repair (flow's figure, 4 ps margin)
      - 0 at both levels (tile after 10 rounds, M6 at 10%)
-     - cluster 0 router markers; tile not yet routed
-     - cluster SIGNOFF PASS, 48,092 cells at 58.4%; tile: 187 slew buffers at global route
+     - cluster 0 router markers; tile 16,259 and 1,738 violations after the initial pass and first iteration, stopped
+     - cluster SIGNOFF PASS, 48,092 cells at 58.4%; tile: 187 slew buffers at global route, scan wires to the south clusters up to 433 ps of slew (70.7 ps with spine buffers, trial D)
      - signoff_pass4.rst

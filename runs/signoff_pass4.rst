@@ -155,16 +155,46 @@ a copy of the work area, with the scan_in ports at sign-off's input delay
 (588 ps in place of 638 ps in 4_cts.sdc), removed none and still left
 ``u_cluster2/scan_in[1]`` at 444.2 ps behind a BUFx12f that drives 51.1 fF,
 and its setup at -21.8 ps; so the margin is not the cause, the length of the
-wire is. The repair's wire buffers (``wire4340``, ``wire15650``) stand near
-the ports. Our reading, which was not checked, is that a buffer that the
-repair puts on the straight path over the SRAMs is moved off them when the
-cells are legalized, far from where the repair meant it. The fix is for the next
-pass and has not been tried: buffers that the flow places at legal sites in
-the spine's logic channel and south band, or the south clusters' scan ports
-on the south edge beside their column (about 30 um of wire), which would
-depart from the plan's north-edge test pins.
+wire is.
 
-Detailed routing read 16,259 violations after its initial pass (14,599 on
-trial B's early views) and was still running when this record was written; the tile's
+The placed database (3_place.odb) has every one of these twelve pins
+driven by a BUFx5 placement buffer near the gap between the cluster rows
+(y 114.6 to 127.5 um). In the tree's database (4_cts.odb) three of them on
+each south cluster are gone, and those pins are driven by wire buffers that
+stand by the north-edge ports (``wire4340`` at y 262.3 um and others), so
+the tree step's setup repair, which the flow's 50 ps margin on these ports
+drives, took them out.
+
+Trial D ran the same global-route step in a copy of the work area on that
+tree database with one BUFx12f added in the gap, marked dont-touch, on each
+of the six pins whose driver stood beyond the gap (the flow's SDC as
+committed). The cluster pins dropped out of the slew report, and the path
+into ``u_cluster2/scan_in[5]``, the worst setup endpoint, read::
+
+         1   35.8   13.3   21.0 1360.3 v wire4340/Y (BUFx12f_ASAP7_75t_SL)
+                   203.6   67.8 1428.1 v spine_u_cluster2_scan_in_5_/A (BUFx12f_ASAP7_75t_SL)
+         1   20.2   29.3   46.6 1474.7 v spine_u_cluster2_scan_in_5_/Y (BUFx12f_ASAP7_75t_SL)
+                    70.7   21.2 1495.9 v u_cluster2/scan_in[5] (cgra_cluster)
+    -17.3   slack (VIOLATED)
+
+with the flow's 50 ps margin on the port.
+
+Two other pins, in the header buffer, went over 320 ps in that trial
+(``u_header_buffer/place8414/A`` at 536.1 ps, driven by ``_0953_``); they
+were not present in the build's own global-route result and were not looked
+into further.
+
+The tile's detail-placement hook (flow/cgra_tile/detail_place_pre.tcl) now
+marks dont-touch the buffer that drives each of these pins from the gap or
+south of it, and adds one in the gap where the driver lies beyond it. On
+the build's detail-placement input it kept 12 buffers and added none; on
+the tree database it kept 6 and added 6, as in trial D. The tile has not
+been built with it yet.
+
+Detailed routing of the build without that hook read 16,259 violations
+after its initial pass and 1,738 after the first optimization iteration
+(14,599 and 1,776 on trial B's early views); it was then stopped, 68
+minutes in, to leave the cores to CI, since the tile is to be rebuilt with
+the hook; the tile's
 fill step, sign-off and our own checks of the tile, and flat timing, have
 not run on the fourth pass.

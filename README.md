@@ -40,9 +40,10 @@ reset); flat timing needs the tile.
 routing (no overflow after 10 rounds with M6 at 10%; after the repair,
 setup -13.3 ps on a scan_in port that the flow times 50 ps tighter than
 sign-off, hold +3.35 ps on the flow's figures), and its detailed routing was
-running when this state was committed. A probe of that database found the
-scan wires to the two south clusters at up to 433 ps of slew at the cluster
-pins (Open items), which the tile's build does not yet fix. The tile's fill step, its sign-off,
+stopped after its first optimization iteration (1,738 violations), since a
+probe of that database found the scan wires to the two south clusters at
+up to 433 ps of slew at the cluster pins (Open items), which the flow now
+fixes in placement. The tile's fill step, its sign-off,
 our own checks of the tile and flat timing have not run on the fourth pass,
 so the tile's figures in the table below are still the third pass's.
 
@@ -146,28 +147,29 @@ budgets from the mean of the tile's own registers, as sign-off does; before,
 it counted them from a register inside a cluster and read hold on the
 stream inputs 17.9 ps short (runs/signoff_pass3.rst).
 
-The fourth pass's tile, at global route, leaves the wires from the north
-edge's scan ports to the two south clusters too long to buffer: they run
-about 245 um down the spine over the header SRAMs to cluster pins 18 um
-above the cluster's south edge, and reach u_cluster2/scan_in[5] at 433 ps
-and u_cluster0/scan_in[1] at 280 ps of slew, against 250 ps in the views
-and 320 ps in the specification (record signoff_pass4, read by a probe, not
-by sign-off). With the flow's 50 ps scan_in margin taken out in a trial, the
-slew stayed at 444 ps, so the margin is not the cause. The repair after
-global routing buffers these nets (its wire buffers stand next to the ports)
-but leaves 51 to 56 fF of wire after the last buffer, where the straight
-path lies over the SRAMs. The fix is not yet chosen or tried: buffers that
-the flow places at legal sites along the spine's logic channel and in its
-south band, or the south clusters' scan ports on the south edge, which
-would depart from the plan's north-edge test pins.
+The fourth pass's tile, at global route, left the wires from the north
+edge's scan ports to the two south clusters unbuffered over about 245 um of
+spine: u_cluster2/scan_in[5] read 433 ps and u_cluster0/scan_in[1] 280 ps
+of slew, against 250 ps in the views and 320 ps in the specification
+(record signoff_pass4, read by a probe, not by sign-off). Placement had
+buffered every one of those wires near the gap between the cluster rows,
+and the tree step's setup repair took three buffers out on each south
+cluster. The tile's detail-placement hook now keeps those buffers with
+dont-touch, or adds one in the gap; a trial of global routing with the
+buffers in read 70.7 ps at that pin, but two pins in the header buffer
+over 320 ps (up to 536 ps at u_header_buffer/place8414/A), which the
+build's own global route did not have; they are to be read again on the
+rebuild. The tile has not been built with the hook yet.
 
 The seven mutants that survived the cluster's check on the third pass are
 now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: a fix for the long scan wires to the south clusters,
-judged on the tile at global route; then the
+The next steps: the tile rebuilt from synthesis with the new
+detail-placement hook (`rm -rf build/flow/cgra_tile`, since the flow's make
+does not see a changed hook), judged at global route for the scan wires'
+slew; then the
 tile's detailed routing and fill step (`make tile-final tile-final-audit`),
 to read whether its detailed routing with M6 at 10% comes clean, whether the
 views without the driving cell close the flat setup and hold misses, and the
