@@ -276,6 +276,8 @@ Further findings
        of these pins from the gap or south of it dont-touch, and adds one in
        the gap where the driver lies beyond it
        (flow/cgra_tile/detail_place_pre.tcl).
-     - signoff_pass4: probe of the tile's global-route database, and trial D
-       with the buffers added (70.7 ps at that pin). Open until the tile's
-       build with the hook is read.
+     - signoff_pass4: probe of the tile's global-route database, trial D
+       with BUFx12f buffers added (70.7 ps at that pin, setup +32.7 ps), and
+       the rebuild with the hook to global route (84.5 ps, but setup -11.2
+       ps, since the kept BUFx5 cannot be sized). Open: the kept buffers are
+       to be sized to BUFx12f in the hook.

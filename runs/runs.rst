@@ -182,7 +182,7 @@ abstract are estimates.
      - tile_grt_pass4_trials.rst
    * - signoff_pass4
      - cgra_cluster rebuilt on a new machine (placed at 088e3d2, routed at 52f37b8, fill step and views at 260a10e); cgra_tile rebuilt from synthesis on those views at 260a10e, in the build area, steps of make signoff one by one
-     - cluster: routing ECO (third attempt, after two DRT-1231 stops), GDS, views, whole sign-off with --record, own checks of the cluster alone; tile: global route and its repair, detailed routing stopped after its first optimization iteration; trials C and D of the tile's global route (scan_in margin out; spine buffers in)
+     - cluster: routing ECO (third attempt, after two DRT-1231 stops), GDS, views, whole sign-off with --record, own checks of the cluster alone; tile: global route and its repair, detailed routing stopped after its first optimization iteration; trials C and D of the tile's global route (scan_in margin out; spine buffers in); tile rebuilt with the scan-buffer hook to global route (setup -61.2 with the flow's margin, -11.2 in sign-off's terms, at u_cluster2/scan_in[5]; scan pin slew 84.5 ps)
      - cluster +46.3 (sign-off); tile -13.3 after global route's repair with the flow's SDC (u_cluster2/scan_in[5], timed 50 ps tighter than sign-off)
      - 0 (cluster)
      - cluster +3.1 (sign-off); tile +3.35 after global route's repair (flow's figure, 4 ps margin)

@@ -188,13 +188,37 @@ The tile's detail-placement hook (flow/cgra_tile/detail_place_pre.tcl) now
 marks dont-touch the buffer that drives each of these pins from the gap or
 south of it, and adds one in the gap where the driver lies beyond it. On
 the build's detail-placement input it kept 12 buffers and added none; on
-the tree database it kept 6 and added 6, as in trial D. The tile has not
-been built with it yet.
+the tree database it kept 6 and added 6, as in trial D.
 
-Detailed routing of the build without that hook read 16,259 violations
+The tile was then rebuilt from synthesis with the hook, to global route
+(``rm -rf build/flow/cgra_tile`` and ``make tile-grt`` at commit 315fca4),
+beside CI::
+
+    [INFO FLW-0985] south clusters' scan inputs: 12 buffers kept, 0 added in the gap between the rows
+
+Global routing again cleared its overflow in 10 rounds (M3 37.26%, M5
+35.30%, M6 23.99%), and its repair found 97 slew violations (183 buffers).
+The cluster scan pins are within their limits (84.5 ps at
+``u_cluster2/scan_in[5]``), and two pins in the header buffer read just over
+320 ps (326.2 ps at ``u_header_buffer/_1456_/A2``). Setup is now short on
+that scan input, since the kept buffer is the BUFx5 that placement chose and
+dont-touch keeps repair from sizing it::
+
+                   140.9   46.6 1441.6 v place10215/A (BUFx5_ASAP7_75t_L)
+         1   17.0   47.8   66.7 1508.3 v place10215/Y (BUFx5_ASAP7_75t_L)
+                    84.5   24.0 1532.3 v u_cluster2/scan_in[5] (cgra_cluster)
+                          -35.3 1471.1   library setup time
+                                 -61.2   slack (VIOLATED)
+
+With the flow's 50 ps margin on the port taken off, that is -11.2 ps in
+sign-off's terms, where trial D's BUFx12f in the gap gave +32.7 ps. The
+next step is to size each kept buffer to BUFx12f in the hook, as in trial
+D, before marking it; that has not been tried. Hold after the repair is
++3.40 ps on the flow's figures (15 buffers).
+
+Detailed routing of the first build, without that hook, read 16,259 violations
 after its initial pass and 1,738 after the first optimization iteration
 (14,599 and 1,776 on trial B's early views); it was then stopped, 68
-minutes in, to leave the cores to CI, since the tile is to be rebuilt with
-the hook; the tile's
-fill step, sign-off and our own checks of the tile, and flat timing, have
-not run on the fourth pass.
+minutes in, to leave the cores to CI and to the rebuild with the hook. The
+tile's detailed routing with the hook, its fill step, sign-off and our own
+checks of the tile, and flat timing, have not run on the fourth pass.

@@ -42,8 +42,10 @@ setup -13.3 ps on a scan_in port that the flow times 50 ps tighter than
 sign-off, hold +3.35 ps on the flow's figures), and its detailed routing was
 stopped after its first optimization iteration (1,738 violations), since a
 probe of that database found the scan wires to the two south clusters at
-up to 433 ps of slew at the cluster pins (Open items), which the flow now
-fixes in placement. The tile's fill step, its sign-off,
+up to 433 ps of slew at the cluster pins (Open items). With the placement
+hook that now keeps a buffer on each of those wires, the tile was rebuilt
+to global route: the slew is within limits, and setup on one of those scan
+inputs is 11.2 ps short in sign-off's terms. The tile's fill step, its sign-off,
 our own checks of the tile and flat timing have not run on the fourth pass,
 so the tile's figures in the table below are still the third pass's.
 
@@ -159,17 +161,22 @@ dont-touch, or adds one in the gap; a trial of global routing with the
 buffers in read 70.7 ps at that pin, but two pins in the header buffer
 over 320 ps (up to 536 ps at u_header_buffer/place8414/A), which the
 build's own global route did not have; they are to be read again on the
-rebuild. The tile has not been built with the hook yet.
+rebuild. Rebuilt with the hook to global route, the tile reads 84.5 ps at
+that pin, but its setup is now 11.2 ps short in sign-off's terms (-61.2 ps
+with the flow's margin), since the kept buffer is placement's BUFx5, which
+dont-touch keeps repair from sizing; sizing it to BUFx12f in the hook, as in
+trial D (+32.7 ps), is the next step and has not been tried.
 
 The seven mutants that survived the cluster's check on the third pass are
 now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: the tile rebuilt from synthesis with the new
-detail-placement hook (`rm -rf build/flow/cgra_tile`, since the flow's make
-does not see a changed hook), judged at global route for the scan wires'
-slew; then the
+The next steps: the kept scan buffers sized to BUFx12f in the tile's
+detail-placement hook, and the tile rebuilt from synthesis
+(`rm -rf build/flow/cgra_tile`, since the flow's make does not see a
+changed hook), judged at global route for the scan wires' slew and setup;
+then the
 tile's detailed routing and fill step (`make tile-final tile-final-audit`),
 to read whether its detailed routing with M6 at 10% comes clean, whether the
 views without the driving cell close the flat setup and hold misses, and the
