@@ -54,8 +54,9 @@ if {[llength [channel_cells $block]] > 0} {
 # SRAMs. At global route the wires then reached the cluster pins at up to
 # 433 ps of slew, against 250 ps in the cluster's views (run signoff_pass4).
 # So the buffer that drives each of these pins from the gap or south of it
-# is marked dont-touch, and a pin driven from beyond the gap gets a new
-# buffer in the gap, beside the cluster's pin edge.
+# is sized to the spine buffer and marked dont-touch, and a pin driven from
+# beyond the gap, or by a cell that is no buffer, gets a new buffer in the
+# gap, beside the cluster's pin edge.
 set spine_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set spine_margin [expr {round(2.5 * $dbu)}]
 set clusters {}
@@ -103,7 +104,13 @@ foreach inst $clusters {
     if {$driver_y eq ""} {
       utl::error FLW 984 "[$inst getName]/$pin has no driver"
     }
-    if {$driver ne "" && $driver_y < $gap_uy} {
+    if {$driver ne "" && $driver_y < $gap_uy
+        && [string match BUF* [[$driver getMaster] getName]]} {
+      # A kept buffer marked dont-touch can no longer be sized, and at
+      # global route the BUFx5 that placement had left there took 66.7 ps
+      # of the 61.2 ps that the flow's margin missed by at
+      # u_cluster2/scan_in[5]. It gets the spine buffer's drive first.
+      $driver swapMaster $spine_buffer
       $driver setDoNotTouch 1
       incr kept
       continue
@@ -121,4 +128,4 @@ foreach inst $clusters {
     incr added
   }
 }
-utl::info FLW 985 "south clusters' scan inputs: $kept buffers kept, $added added in the gap between the rows"
+utl::info FLW 985 "south clusters' scan inputs: $kept buffers kept and sized, $added added in the gap between the rows"
