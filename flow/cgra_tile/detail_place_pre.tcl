@@ -109,8 +109,11 @@ foreach inst $clusters {
       # A kept buffer marked dont-touch can no longer be sized, and at
       # global route the BUFx5 that placement had left there took 66.7 ps
       # of the 61.2 ps that the flow's margin missed by at
-      # u_cluster2/scan_in[5]. It gets the spine buffer's drive first.
-      $driver swapMaster $spine_buffer
+      # u_cluster2/scan_in[5]. It gets the spine buffer's drive first; the
+      # hook runs again after legalization, when it already has it.
+      if {[[$driver getMaster] getName] ne [$spine_buffer getName]} {
+        $driver swapMaster $spine_buffer
+      }
       $driver setDoNotTouch 1
       incr kept
       continue
