@@ -84,7 +84,13 @@ TILE_FINAL_ODB = $(TILE_RESULTS)/6_final.odb
 tile-cts: tile-place
 	$(TILE_ORFS) cts
 
+# The flow's make sees only the clock tree's result as the input of global
+# routing, so a change in the tile's routing hooks or their settings removes
+# its result.
 tile-grt: tile-cts
+	python3 flow/common/stage_inputs.py $(TILE_WORK)/grt_inputs.sha $(TILE_RESULTS)/5_1_grt.odb \
+	  --file flow/common/global_route_pre.tcl --file flow/cgra_tile/global_route_pre.tcl \
+	  --file flow/cgra_tile/global_route_post.tcl --setting "$$(grep -E '^export (GRT_|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE)' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) grt
 
 # The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the

@@ -96,6 +96,10 @@ export GRT_SLEW_MARGIN = 25
 # paths met hold (run tile_grt_pass4_trials).
 export GRT_LAYER_ADJUSTMENTS = M6 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/global_route_pre.tcl
+# Slew is repaired once more on the final global routes, after the hold
+# buffers' incremental routing (global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TILE_DIR)/global_route_post.tcl
+export GRT_SLEW_ROUNDS = 3
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
