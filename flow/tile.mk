@@ -49,7 +49,12 @@ tile-floorplan: tile-synth
 	$(TILE_ORFS_SYNTH) synth
 	$(TILE_ORFS) floorplan
 
+# The flow's make does not see the detail-placement hooks as inputs, so a
+# change in them removes that stage's result, and every later stage follows.
 tile-place: tile-floorplan
+	python3 flow/common/stage_inputs.py $(TILE_WORK)/detail_place_inputs.sha $(TILE_RESULTS)/3_5_place_dp.odb \
+	  --file flow/cgra_tile/detail_place_pre.tcl --file flow/cgra_tile/detail_place_post.tcl \
+	  --file flow/common/connect_supplies.tcl
 	$(TILE_ORFS) place
 	$(MAKE) -f flow/tile.mk tile-check
 

@@ -78,6 +78,7 @@ if {[llength $clusters] != 4 || $gap_uy <= $gap_ly} {
 
 set kept 0
 set added 0
+set spine_kept {}
 foreach inst $clusters {
   set box [$inst getBBox]
   if {[$box yMax] > $gap_ly} continue
@@ -114,7 +115,7 @@ foreach inst $clusters {
       if {[[$driver getMaster] getName] ne [$spine_buffer getName]} {
         $driver swapMaster $spine_buffer
       }
-      $driver setDoNotTouch 1
+      lappend spine_kept $driver
       incr kept
       continue
     }
@@ -127,8 +128,22 @@ foreach inst $clusters {
     $iterm connect $new_net
     $buffer setLocation $x [expr {($gap_ly + $gap_uy) / 2 - [$spine_buffer getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend spine_kept $buffer
     incr added
   }
+}
+# A new or resized cell has no supply pins on the grid's nets yet, and
+# global_connect leaves a dont-touch cell alone: on the fourth pass the 12
+# kept buffers, sized and then marked, reached sign-off with their VDD and
+# VSS pins on no net. So the supplies are tied before the mark, and checked.
+global_connect
+foreach inst $spine_kept {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 988 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+  $inst setDoNotTouch 1
 }
 utl::info FLW 985 "south clusters' scan inputs: $kept buffers kept and sized, $added added in the gap between the rows"
