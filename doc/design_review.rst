@@ -260,8 +260,10 @@ Further findings
        25% (flow/cgra_tile/global_route_pre.tcl).
      - tile_grt_pass4_trials: overflow cleared in 9 rounds and hold met after
        the repair, on early views. Detailed routing at 10% stopped in its
-       third iteration (1,186 violations after two); open until the tile's
-       build on the final views routes.
+       third iteration (1,186 violations after two). tile_route_pass4: on the
+       final views the tile's detailed routing came clean in eight iterations
+       (15,441 violations to none), and sign-off's hold and routing checks
+       pass.
    * - F14
      - The cluster's scan pins sit 18 um above its south edge, on the side
        that faces the spine, and the tile's scan ports on the north edge, so
@@ -272,12 +274,44 @@ Further findings
        route u_cluster2/scan_in[5] read 433 ps of slew, against 250 ps in the
        cluster's views and 320 ps in the specification.
      - high
-     - The tile's detail-placement hook marks the buffer that drives each
-       of these pins from the gap or south of it dont-touch, and adds one in
-       the gap where the driver lies beyond it
+     - The tile's detail-placement hook sizes the buffer that drives each
+       of these pins from the gap or south of it to BUFx12f and marks it
+       dont-touch, and adds one in the gap where the driver lies beyond it
        (flow/cgra_tile/detail_place_pre.tcl).
      - signoff_pass4: probe of the tile's global-route database, trial D
        with BUFx12f buffers added (70.7 ps at that pin, setup +32.7 ps), and
        the rebuild with the hook to global route (84.5 ps, but setup -11.2
-       ps, since the kept BUFx5 cannot be sized). Open: the kept buffers are
-       to be sized to BUFx12f in the hook.
+       ps, since the kept BUFx5 could not be sized). tile_route_pass4: with
+       the kept buffers sized, 75.1 ps at that pin and setup +35.2 ps in
+       sign-off's terms at global route; on the routed layout sign-off's
+       slack and slew checks pass and flat timing into the clusters' scan
+       inputs passes. The sized buffers' supply pins were left on no net
+       (sign-off's grid check), since global_connect leaves a dont-touch cell
+       alone; the hook now ties them before the mark, and the tile has not
+       been rebuilt with that since.
+   * - F15
+     - The tile's tree builder hung one register, u_dispatch/hdr_in_data[223]
+       at y 140 um, on a leaf buffer at y 236 um beside the seven u_cfg_bus
+       registers that it drives, so that its clock pin reads 123.66 ps of
+       slew at TT against the specification's 60 ps.
+     - medium
+     - None yet. A check after the tree for sinks far from their leaf buffer,
+       and a buffer of their own, is the likely fix; not tried.
+     - tile_route_pass4: sign-off's clocks check, one of 6,916 clock pins;
+       the register already stands on that leaf in the tree step's database.
+       Open.
+   * - F16
+     - The flow repairs slew after global routing ahead of its hold repair,
+       and the incremental routing after the 972 hold buffers took
+       header-buffer write-data nets on detours down M2 and M3, where they
+       read up to 691.6 ps of slew. The repair on the routed database is not
+       expected to mend them, since it places a new buffer on the wire that
+       it estimates from the pins (a reading of the tool, not tried here);
+       on the third pass it only resized such drivers, and sign-off found 9
+       pins up to 331.5 ps.
+     - medium
+     - The tile's global routing repairs slew once more on its final routes
+       (flow/cgra_tile/global_route_post.tcl).
+     - tile_route_pass4: one round, 19 buffers, no pin over its limit on the
+       global routes; the extracted layout had no slew violation, and
+       sign-off's slew check passes.

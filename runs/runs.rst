@@ -190,3 +190,13 @@ abstract are estimates.
      - cluster 0 router markers; tile 16,259 and 1,738 violations after the initial pass and first iteration, stopped
      - cluster SIGNOFF PASS, 48,092 cells at 58.4%; tile: 187 slew buffers at global route, scan wires to the south clusters up to 433 ps of slew (70.7 ps with spine buffers, trial D)
      - signoff_pass4.rst
+   * - tile_route_pass4
+     - cgra_tile on the fourth pass's cluster views, rebuilt from detailed placement (d5622ca) and global route (9035c8a) in the build area of signoff_pass4, 6 threads, detailed routing 8
+     - detailed placement with the sized scan buffers, clock tree, global route with the second slew repair, detailed routing, routing ECO (two rounds), GDS, whole sign-off with --record, our own checks of both levels
+     - +2.6 (sign-off, m_axis_tready into u_egress); flat timing -0.3 (u_cluster2 to scan_out[20])
+     - 0 (sign-off)
+     - +2.5 (sign-off); flat timing +2.5
+     - 0 after 10 rounds
+     - 15,441 to 0 in eight iterations; DRC and LVS clean (sign-off)
+     - SIGNOFF FAIL: 24 supply pins of the 12 kept scan buffers on no net (grid, ir), one clock pin at 123.66 ps at TT (F15), a pending row with nothing under it; budget run open; 34,483 leaf instances, 55.4% of the own area
+     - tile_route_pass4.rst

@@ -6,9 +6,9 @@
 # spine. At the end of the step, header-buffer write-data nets from the south
 # half of the spine to their buffers north of the row gap read up to 691.6 ps
 # of slew on their global routes, a detour on M2 and M3 (at
-# u_header_buffer/place8413/A, against 320 ps). The repair on the routed
-# database would only resize such drivers, since it lays a new buffer on the
-# wire that it estimates from the pins, not on the routed one. So slew is
+# u_header_buffer/place8413/A, against 320 ps). On the third pass the repair
+# on the routed database only resized such drivers; it places a new buffer on
+# the wire that it estimates from the pins, not on the routed one. So slew is
 # repaired again here on the final global routes, with the margin of the
 # flow's repair (GRT_SLEW_MARGIN), for GRT_SLEW_ROUNDS rounds at most.
 

@@ -10,7 +10,7 @@ four memory PEs (a 256x64 SRAM each) and a 16-port Benes switch, and the
 tile returns it with 32 bits of action metadata on a second 256-bit stream.
 Configuration arrives over APB.
 
-![Routed tile of the third pass: four clusters in two columns around the spine](runs/signoff_pass3_tile.png)
+![Routed tile of the fourth pass: four clusters in two columns around the spine](runs/tile_route_pass4_tile.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking, derived sizes and the outline is
@@ -36,28 +36,37 @@ views were then written one corner a session. Our own checks of the
 cluster alone pass (audit, SLVT share, utilization, scan shift, four-state
 reset); flat timing needs the tile.
 
-`cgra_tile` has been rebuilt from synthesis on those views through global
-routing (no overflow after 10 rounds with M6 at 10%; after the repair,
-setup -13.3 ps on a scan_in port that the flow times 50 ps tighter than
-sign-off, hold +3.35 ps on the flow's figures), and its detailed routing was
-stopped after its first optimization iteration (1,738 violations), since a
-probe of that database found the scan wires to the two south clusters at
-up to 433 ps of slew at the cluster pins (Open items). With the placement
-hook that now keeps a buffer on each of those wires, the tile was rebuilt
-to global route: the slew is within limits, and setup on one of those scan
-inputs is 11.2 ps short in sign-off's terms. The tile's fill step, its sign-off,
-our own checks of the tile and flat timing have not run on the fourth pass,
-so the tile's figures in the table below are still the third pass's.
+`cgra_tile` has been rebuilt on those views and signed off whole (record
+runs/tile_route_pass4.rst): **SIGNOFF FAIL**, 21 checks passed, setup +2.6
+ps, hold +2.5 ps, slew and port skew within their limits, DRC and LVS
+clean. Its placement hook sizes the buffer on each scan wire to the two
+south clusters to BUFx12f and keeps it (the tree step's repair had taken
+those buffers out, and the wires reached the cluster pins at up to 433 ps
+of slew), and its global route repairs slew once more on the final routes
+(header-buffer nets had read up to 691.6 ps after the hold buffers'
+rerouting). The tile's steps ran one by one in the fourth pass's build
+area, at commits d5622ca (detailed placement and clock tree) and 9035c8a
+(global route on, and sign-off). Detailed routing came clean in 1 h 47 min
+on 8 threads, the
+routing ECO in two rounds (89 hold buffers, 1 h 47 min). The failures: the
+12 kept buffers reached sign-off with their supply pins on no net, since
+global_connect leaves a dont-touch cell alone, which fails the grid check
+and stops the IR-drop count (the hook now ties them first, and the tile has
+not been rebuilt since); one register's clock pin reads 123.66 ps of slew
+at TT against 60 (review finding F15); and the pending row for the third
+pass's slews had nothing left under it (now removed). The budget run stays
+open. Our own checks of the tile pass (audit, SLVT share, utilization,
+clock trees, scan shift, four-state reset) except flat timing, 0.3 ps short
+on one path to scan_out[20].
 
-Third pass (record runs/signoff_pass3.rst), the tile's latest sign-off:
-`cgra_tile` is SIGNOFF OPEN (24 checks passed; setup +24.4 ps, hold +2.4
+Third pass (record runs/signoff_pass3.rst): `cgra_tile` was SIGNOFF OPEN (24 checks passed; setup +24.4 ps, hold +2.4
 ps): open are the budget run, which fails the bench, coverage, mutants and
 gate-level checks, and slew on 9 pins. Those steps ran one by one in an
 existing build area, from the flow as of commit 7dbb3e2. RTL freeze is
 declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every
 miss stands in [signoff/pending](signoff/pending) with its figure, and
-runs/signoff.csv holds the recorded figures (the cluster's from the fourth
-pass, the tile's from the third).
+runs/signoff.csv holds the recorded figures (both levels' from the fourth
+pass).
 
 Since the third pass the cluster's timing views and the tile's flow have
 changed (records tile_views_trials, tile_grt_pass4_trials and
@@ -78,25 +87,25 @@ catches the cluster's seven surviving mutants.
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
 | Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +24.4 ps, hold +2.4 ps | signoff_pass3, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +2.6 ps (m_axis_tready into u_egress), hold +2.5 ps | tile_route_pass4, sign-off |
 | Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 48,092 routed) | cluster_n8_place, signoff_pass4 |
-| Instances of the top | about 12,000 | 33,582 routed (four cluster copies and five SRAMs among them) | signoff_pass3 |
+| Instances of the top | about 12,000 | 34,483 leaf instances in the final netlist (audit); 22,398 cells with buffers and ties aside (sign-off) | tile_route_pass4 |
 | Cluster utilization | 54% at the start | 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
-| Top utilization | 52% at the start | 51.6% placed, 55.2% routed, of its own area | scripts/utilization.py, signoff_pass3 |
+| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass4 |
 | Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (signoff_pass3) | scripts/slvt_share.py |
-| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile signoff_pass3) | scripts/audit_cells.py |
-| Clock balance, tile against clusters | clusters' registers at the tile's mean | -9.1 to +8.1 ps at SS (-18.2 to +52.7 ps on the second pass) | scripts/clock_tree_report.py, signoff_pass3 |
-| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile signoff_pass3) | sign-off |
-| Slew | 320 ps | cluster passes (signoff_pass4); tile 9 pins at SS up to 331.5 ps (signoff_pass3; 123 up to 412 ps on the second pass) | sign-off |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile with each cluster's 19.48 mW (signoff_pass3) | sign-off |
+| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass4) | scripts/slvt_share.py |
+| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass4) | scripts/audit_cells.py |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +57.4 to +99.1 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.9 to +44.7 ps (-9.1 to +8.1 ps on the third pass, with the driving cell in the views) | scripts/clock_tree_report.py, tile_route_pass4 |
+| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 17.1 ps, tile_route_pass4) | sign-off |
+| Slew | 320 ps | passes at both levels (cluster signoff_pass4, tile tile_route_pass4; 9 pins up to 331.5 ps at the tile on the third pass) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); tile not counted on the fourth pass (12 buffers with their supply pins on no net, tile_route_pass4), 1.65% on the third with each cluster's 19.48 mW (signoff_pass3) | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (signoff_pass3), at most 1,348 flops | scripts/scan_shift.py |
-| Four-state reset | no control output unknown after reset | pass: cluster netlist (signoff_pass4); both levels, netlist and RTL (signoff_pass3) | scripts/reset_x.py |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup -59.8 ps (scan_in[20] into u_cluster2, func mode); across the cluster edges setup +70.3 ps, hold -3.6 ps on 33 paths out of u_cluster1 | scripts/flat_timing.py, signoff_pass3 |
-| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile not signed off (signoff_pass3), misses in signoff/pending | `signoff run` |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass4), at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass4) | scripts/reset_x.py |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup -0.3 ps (u_cluster2 to scan_out[20], func mode), hold +2.5 ps; across the cluster edges setup +318.5 ps, hold +14.9 ps | scripts/flat_timing.py, tile_route_pass4 |
+| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF FAIL (tile_route_pass4): grid and ir on 12 buffers' supply pins, one clock pin's slew, and a pending row with nothing under it, beside the open budget run; misses in signoff/pending | `signoff run` |
 
 ## Use
 
@@ -130,62 +139,47 @@ requires it to reject.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. The
 main ones: the budget run at 7.19 cycles per header, which also stops the
 tile's coverage, mutants and gate-level budget checks (their figures without
-it are in the table); and slew at the tile, 9 pins on the dispatch bus at SS
-up to 331.5 ps against 320, where one INVx4 drives each header bit to the
-pins of all four clusters and the repair on the routed database resized the
-drivers but did not buffer those nets.
+it are in the table); the 24 supply pins of the kept scan buffers, on no net
+in this build, which fail the tile's grid check and stop its IR-drop count;
+and one clock pin's slew at the tile, 123.66 ps at TT against 60 ps, on a
+register that the tree builder hung on a leaf buffer 96 um away (F15).
 
-Our own flat timing fails in two ways. Across the cluster edges, hold is
-3.6 ps short on 33 paths from u_cluster1's output registers to u_egress, and
-0.2 ps on one path out of u_cluster2, where sign-off of the tile on the
-cluster's views passes; the flow keeps 20 ps more hold at those tile
-registers, and flat timing reads more than that. Setup is 59.8 ps short in
-func mode from scan_in[20] into u_cluster2: the tile's wire reaches the
-cluster pin at 253 ps of slew, and the hold buffer that the cluster's ECO
-put at that input (HB4xp67) takes 267 ps at that slew, while the cluster's
-view was found at its driving cell's edge of about 11 ps. The flow's 50 ps
-of extra budget on the scan_in ports did not cover it. The check now counts the tile's port
-budgets from the mean of the tile's own registers, as sign-off does; before,
-it counted them from a register inside a cluster and read hold on the
-stream inputs 17.9 ps short (runs/signoff_pass3.rst).
+Our own flat timing on the fourth pass (record tile_route_pass4) fails on
+one path: setup is 0.3 ps short at SS in func mode from u_cluster2's
+scan_out1_buffer to the port scan_out[20], which sign-off on the cluster's
+views passes at +4.2 ps. Hold passes (+2.5 ps), and every path across the
+cluster edges passes (setup +318.5 ps, hold +14.9 ps). On the third pass,
+with the driving cell in the views, it had read hold 3.6 ps short on 33
+paths out of u_cluster1 and setup 59.8 ps short from scan_in[20] into
+u_cluster2 (runs/signoff_pass3.rst).
 
-The fourth pass's tile, at global route, left the wires from the north
+The fourth pass's tile, at global route, had left the wires from the north
 edge's scan ports to the two south clusters unbuffered over about 245 um of
-spine: u_cluster2/scan_in[5] read 433 ps and u_cluster0/scan_in[1] 280 ps
-of slew, against 250 ps in the views and 320 ps in the specification
-(record signoff_pass4, read by a probe, not by sign-off). Placement had
-buffered every one of those wires near the gap between the cluster rows,
-and the tree step's setup repair took three buffers out on each south
-cluster. The tile's detail-placement hook now keeps those buffers with
-dont-touch, or adds one in the gap; a trial of global routing with the
-buffers in read 70.7 ps at that pin, but two pins in the header buffer
-over 320 ps (up to 536 ps at u_header_buffer/place8414/A), which the
-build's own global route did not have; they are to be read again on the
-rebuild. Rebuilt with the hook to global route, the tile reads 84.5 ps at
-that pin, but its setup is now 11.2 ps short in sign-off's terms (-61.2 ps
-with the flow's margin), since the kept buffer is placement's BUFx5, which
-dont-touch keeps repair from sizing; sizing it to BUFx12f in the hook, as in
-trial D (+32.7 ps), is the next step and has not been tried.
+spine (u_cluster2/scan_in[5] at 433 ps of slew, against 250 ps in the views
+and 320 ps in the specification), since the tree step's setup repair took
+out the buffers that placement had put near the gap between the cluster
+rows (record signoff_pass4, review finding F14). The tile's detail-placement
+hook now sizes those buffers to BUFx12f and keeps them with dont-touch, or
+adds one in the gap; at global route that pin reads 75.1 ps and setup +35.2
+ps in sign-off's terms, and on the routed layout sign-off's slack and slew
+checks pass (record tile_route_pass4).
 
 The seven mutants that survived the cluster's check on the third pass are
 now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: the kept scan buffers sized to BUFx12f in the tile's
-detail-placement hook, and the tile rebuilt from synthesis
-(`rm -rf build/flow/cgra_tile`, since the flow's make does not see a
-changed hook), judged at global route for the scan wires' slew and setup;
-then the
-tile's detailed routing and fill step (`make tile-final tile-final-audit`),
-to read whether its detailed routing with M6 at 10% comes clean, whether the
-views without the driving cell close the flat setup and hold misses, and the
-dispatch-bus slews; then the tile's sign-off with `--record` and our own
-checks of both levels (`make own-checks-test own-checks sim-checks`). A
+The next steps: a fix for the far clock sink (F15), then the tile rebuilt
+from detailed placement (`make tile-final tile-final-audit`; the changed
+detail-placement hook removes that stage's result by itself), about 4 h on
+8 threads, so that the kept buffers' supplies are tied; then the tile's
+sign-off with `--record` and our own checks of both levels (`make
+own-checks-test own-checks sim-checks`). Setup at the tile is +2.6 ps on
+the m_axis_tready budget path, so the rebuild may move it either way. A
 change to the tile's floorplan or placement restarts the tile from that
-stage and leaves the cluster as it is. In a new build area the cluster's fill step starts
-with an empty list of nets to route again, and may stop on the same two
-pins before it passes, about 50 minutes each.
+stage and leaves the cluster as it is. In a new build area the cluster's
+fill step starts with an empty list of nets to route again, and may stop on
+the same two pins before it passes, about 50 minutes each.
 
 The early views that flow/cgra_tile/cluster_views.sh makes before the
 cluster is routed carry no boundary latencies, so the tile's tree stops on
