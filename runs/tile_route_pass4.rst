@@ -152,6 +152,11 @@ The misses:
 * bench, coverage, mutants and gatesim stay open on the budget run (7.19
   cycles per header), as on the third pass.
 
+With the pending rows brought up to date, ``signoff run --only
+grid,clocks,electrical`` (its own --out) read grid and clocks OPEN under
+their new rows and electrical PASS. The ir row was not read that way, since
+its check needs the power run.
+
 Our own checks
 --------------
 
