@@ -86,7 +86,12 @@ tile-early:
 # The tile is built on the routed cluster's views, which cluster-views writes.
 TILE_FINAL_ODB = $(TILE_RESULTS)/6_final.odb
 
+# The flow's make sees only the placed database as the tree step's input, so
+# a change in the tree hooks or their settings removes its result.
 tile-cts: tile-place
+	python3 flow/common/stage_inputs.py $(TILE_WORK)/cts_inputs.sha $(TILE_RESULTS)/4_1_cts.odb \
+	  --file flow/common/cts_pre.tcl --file flow/common/cts_post.tcl --file flow/common/cts_far_sinks.tcl \
+	  --file flow/cgra_tile/cts_balance.tcl --setting "$$(grep -E '^export (CTS_|PRE_CTS|POST_CTS|SKIP_CTS)' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) cts
 
 # The flow's make sees only the clock tree's result as the input of global

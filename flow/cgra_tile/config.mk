@@ -78,6 +78,14 @@ export SCAN_NO_CHAIN_END = *_sync*stage1* *stage1_n*
 # The tile's registers are balanced to the clusters' boundary registers,
 # which the cluster's views run measured (cts_balance.tcl).
 export CTS_BALANCE_TCL = $(TILE_DIR)/cts_balance.tcl
+# A register more than 40 um from its leaf buffer moves to the nearest leaf
+# net of its tree (cts_far_sinks.tcl). The tree step of the fourth pass left
+# four such registers (41.6 to 96.9 um), each with a leaf buffer of the same
+# tree within 6.2 um; the farthest read 123.66 ps of clock slew at TT in
+# sign-off, against 60 ps. The rest of the tile's registers lie within
+# 40 um of their leaf buffer.
+export CTS_FAR_SINKS_TCL = $(COMMON_DIR)/cts_far_sinks.tcl
+export CTS_SINK_MAX_UM = 40
 
 # Global route
 # On the third pass the repair after global routing held the dispatch bus to

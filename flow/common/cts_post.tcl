@@ -24,6 +24,12 @@ foreach {name net_name} $::sram_clock_pins {
   puts "cts_post: $name clk on [$leaf getName] beside [$best getName], [expr {$best_distance / 1000.0}] um"
 }
 
+# Registers far from their leaf buffer move to a nearer leaf net of the
+# same tree, where the level names the script (CTS_FAR_SINKS_TCL).
+if {[info exists ::env(CTS_FAR_SINKS_TCL)] && $::env(CTS_FAR_SINKS_TCL) ne ""} {
+  source $::env(CTS_FAR_SINKS_TCL)
+}
+
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
