@@ -108,7 +108,8 @@ cluster-grt: cluster-cts
 CLUSTER_OBJECTS = $(CLUSTER_WORK)/objects/asap7/cgra_cluster/base
 cluster-final: cluster-grt
 	python3 flow/common/stage_inputs.py $(CLUSTER_WORK)/eco_inputs.sha $(CLUSTER_RESULTS)/5_3_fillcell.odb \
-	  --file flow/common/route_eco.tcl --file flow/cgra_cluster/eco_edits.tcl --setting "$(ECO_SETTINGS)"
+	  --file flow/common/route_eco.tcl --file flow/cgra_cluster/eco_edits.tcl \
+	  --setting "$$(grep -E '^export ECO_' flow/common.mk flow/cgra_cluster/config.mk)"
 	$(CLUSTER_ORFS) $(CURDIR)/$(CLUSTER_OBJECTS)/klayout_tech.lef
 	$(CLUSTER_ORFS) do-klayout RESULTS_DIR=$(realpath $(CLUSTER_RESULTS))
 	flow/common/finish.sh $(CLUSTER_RESULTS) $(CLUSTER_ORFS) NUM_CORES=$(ROUTE_THREADS) finish

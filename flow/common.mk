@@ -88,7 +88,4 @@ export ECO_ROUNDS = 2
 # Nets on whose pins the router stopped (DRT-1231), which the step routes
 # again when flow/common/finish.sh runs it once more
 export ECO_ACCESS_NETS = $(RESULTS_DIR)/5_3_eco_access_nets.txt
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CLEANUP_ROUNDS=$(ECO_CLEANUP_ROUNDS) \
-	ECO_ROUNDS=$(ECO_ROUNDS)
 export SKIP_REPORT_METRICS = 1

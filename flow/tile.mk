@@ -104,12 +104,16 @@ tile-grt: tile-cts
 	$(TILE_ORFS) grt
 
 # The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
-# flow's make reruns only when its result is gone. The KLayout technology
+# flow's make reruns only when its result is gone, so a change in its hooks
+# or in the ECO_ settings removes that result. (The settings were read from a
+# variable that flow/common.mk sets only inside the flow's own make, and so
+# counted as empty up to the fifth pass.) The KLayout technology
 # file is written against the results folder's real path, as at the cluster
 # (flow/cluster.mk).
 tile-final: tile-grt
 	python3 flow/common/stage_inputs.py $(TILE_WORK)/eco_inputs.sha $(TILE_RESULTS)/5_3_fillcell.odb \
-	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --setting "$(ECO_SETTINGS)"
+	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl \
+	  --setting "$$(grep -E '^export ECO_' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) $(CURDIR)/$(TILE_OBJECTS)/klayout_tech.lef
 	$(TILE_ORFS) do-klayout RESULTS_DIR=$(realpath $(TILE_RESULTS))
 	flow/common/finish.sh $(TILE_RESULTS) $(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS) finish
