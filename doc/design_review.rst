@@ -287,19 +287,27 @@ Further findings
        slack and slew checks pass and flat timing into the clusters' scan
        inputs passes. The sized buffers' supply pins were left on no net
        (sign-off's grid check), since global_connect leaves a dont-touch cell
-       alone; the hook now ties them before the mark, and the tile has not
-       been rebuilt with that since.
+       alone; the hook now ties them before the mark. tile_route_pass5,
+       rebuilt with it: sign-off's grid and IR-drop checks pass.
    * - F15
      - The tile's tree builder hung one register, u_dispatch/hdr_in_data[223]
        at y 140 um, on a leaf buffer at y 236 um beside the seven u_cfg_bus
        registers that it drives, so that its clock pin reads 123.66 ps of
        slew at TT against the specification's 60 ps.
      - medium
-     - None yet. A check after the tree for sinks far from their leaf buffer,
-       and a buffer of their own, is the likely fix; not tried.
+     - After the tree, each register more than 40 um from its leaf buffer
+       moves to the nearest leaf net of the same tree
+       (flow/common/cts_far_sinks.tcl, set for the tile only). On the fourth
+       pass's placement that moves four registers, from 41.6 to 96.9 um out
+       to 1.6 to 6.2 um from a leaf buffer.
      - tile_route_pass4: sign-off's clocks check, one of 6,916 clock pins;
-       the register already stands on that leaf in the tree step's database.
-       Open.
+       the register already stands on that leaf in the tree step's database
+       and on the placed database it had not moved. The fix was run on the
+       fourth pass's tree database (four registers moved) and then in the
+       tile's rebuild from detailed placement. tile_route_pass5: the same
+       four moved, sign-off's clocks check passes in both modes, and our
+       own clock-tree report reads a worst clock slew of 94.5 ps at SS
+       (172.3 ps on tile_route_pass4). Closed by run.
    * - F16
      - The flow repairs slew after global routing ahead of its hold repair,
        and the incremental routing after the 972 hold buffers took
@@ -315,3 +323,20 @@ Further findings
      - tile_route_pass4: one round, 19 buffers, no pin over its limit on the
        global routes; the extracted layout had no slew violation, and
        sign-off's slew check passes.
+   * - F17
+     - The scan outputs of the two south clusters reach the tile's scan_out
+       ports on the north edge over the same 245 um of spine as F14's
+       inputs. On the fifth pass the wire from u_cluster2's scan_out[1] to
+       scan_out[20] took 238.4 ps through three buffers (two BUFx5 and a
+       BUFx12f, 65.6 ps of wire and 200.9 ps of slew ahead of the last), and
+       the port's output budget misses by 17.5 ps at SS in func mode.
+     - medium
+     - None yet. The flow timed the path at +10.1 ps on the global routes,
+       against a budget reference register 39.2 ps later than sign-off's on
+       the routed layout, so neither its repair after global routing nor
+       the routing ECO worked on it. The likely fix is the scan-buffer
+       hook of F14 for these outputs too (sized, kept spine buffers), or a
+       setup margin on the scan outputs in the flow; not tried.
+     - tile_route_pass5: sign-off's slack check (output_setup/func/SS) and
+       our own flat timing (-23.2 ps on the same path). Open, and listed in
+       signoff/pending.

@@ -151,6 +151,10 @@ a scan path 59.8 ps better than flat timing, where the tile's wire reached
 the cluster's pin at 253 ps (record signoff_pass3). On the cluster's tree
 database of the fourth pass the view's clock path at SS fell from 362.9 to
 309.6 ps once the driving cell was left out (record tile_views_trials).
+The views of the fourth pass's routed cluster (record signoff_pass4) give
+``hdr_out_valid`` a clock-to-output of 444.3 ps at slow, 319.9 ps at typ and
+249.7 ps at fast at the first point of their tables, so the fast view
+carries the fast corner's delays.
 
 Repair after routing. The flow's last repair runs after global routing, on
 estimated parasitics, and keeps 4 ps of hold and 10% of slew in hand. On the

@@ -200,3 +200,13 @@ abstract are estimates.
      - 15,441 to 0 in eight iterations; DRC and LVS clean (sign-off)
      - SIGNOFF FAIL: 24 supply pins of the 12 kept scan buffers on no net (grid, ir), one clock pin at 123.66 ps at TT (F15), a pending row with nothing under it; budget run open; 34,483 leaf instances, 55.4% of the own area
      - tile_route_pass4.rst
+   * - tile_route_pass5
+     - cgra_tile on the fourth pass's cluster views, rebuilt from detailed placement as one make -f flow/tile.mk tile-final at c8395a5 (supplies of the kept scan buffers tied; far clock sinks moved) in the build area of signoff_pass4, 6 threads, detailed routing 8; sign-off at 2d54a87
+     - detailed placement, clock tree with cts_far_sinks (4 registers moved), global route, detailed routing, routing ECO (two rounds, 207 hold buffers), GDS, whole sign-off with --record, our own checks of both levels
+     - +4.7 (sign-off, m_axis_tready into u_egress); output setup -17.5 (u_cluster2/scan_out[1] to scan_out[20]); flat timing -23.2 on that path
+     - 1 (sign-off, output_setup/func/SS)
+     - +4.0 (sign-off); flat timing +3.1
+     - 0 (extra rounds)
+     - 15,492 to 0 in seven iterations (1 h 26 min); DRC and LVS clean (sign-off)
+     - SIGNOFF FAIL on output setup alone; grid, IR drop (1.65%), clock slew (42.1 ps at TT) and slew pass; budget run open; 34,289 leaf instances, 55.4% of the own area
+     - tile_route_pass5.rst

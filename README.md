@@ -10,7 +10,7 @@ four memory PEs (a 256x64 SRAM each) and a 16-port Benes switch, and the
 tile returns it with 32 bits of action metadata on a second 256-bit stream.
 Configuration arrives over APB.
 
-![Routed tile of the fourth pass: four clusters in two columns around the spine](runs/tile_route_pass4_tile.png)
+![Routed tile of the fifth pass: four clusters in two columns around the spine](runs/tile_route_pass5_tile.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking, derived sizes and the outline is
@@ -36,28 +36,26 @@ views were then written one corner a session. Our own checks of the
 cluster alone pass (audit, SLVT share, utilization, scan shift, four-state
 reset); flat timing needs the tile.
 
-`cgra_tile` has been rebuilt on those views and signed off whole (record
-runs/tile_route_pass4.rst): **SIGNOFF FAIL**, 21 checks passed, setup +2.6
-ps, hold +2.5 ps, slew and port skew within their limits, DRC and LVS
-clean. Its placement hook sizes the buffer on each scan wire to the two
-south clusters to BUFx12f and keeps it (the tree step's repair had taken
-those buffers out, and the wires reached the cluster pins at up to 433 ps
-of slew), and its global route repairs slew once more on the final routes
-(header-buffer nets had read up to 691.6 ps after the hold buffers'
-rerouting). The tile's steps ran one by one in the fourth pass's build
-area, at commits d5622ca (detailed placement and clock tree) and 9035c8a
-(global route on, and sign-off). Detailed routing came clean in 1 h 47 min
-on 8 threads, the
-routing ECO in two rounds (89 hold buffers, 1 h 47 min). The failures: the
-12 kept buffers reached sign-off with their supply pins on no net, since
-global_connect leaves a dont-touch cell alone, which fails the grid check
-and stops the IR-drop count (the hook now ties them first, and the tile has
-not been rebuilt since); one register's clock pin reads 123.66 ps of slew
-at TT against 60 (review finding F15); and the pending row for the third
-pass's slews had nothing left under it (now removed). The budget run stays
-open. Our own checks of the tile pass (audit, SLVT share, utilization,
-clock trees, scan shift, four-state reset) except flat timing, 0.3 ps short
-on one path to scan_out[20].
+`cgra_tile` was rebuilt from detailed placement on those views and signed
+off whole on the fifth pass (record runs/tile_route_pass5.rst): **SIGNOFF
+FAIL**, failed on one item, output setup 17.5 ps short at SS in func mode
+from u_cluster2's scan_out[1] to the port scan_out[20]; every other timing
+item passes (setup +4.7 ps, hold +4.0 ps), and so do the grid, IR drop,
+clock slew, slew, port skew, DRC and LVS. Open beside it are the budget run
+and the checks that stop on it. The kept scan buffers now have their
+supplies tied, and the four registers that the tree builder had hung 41.6
+to 96.9 um from their leaf buffers now sit on a leaf within 6.2 um (review
+finding F15). The run went as one `make -f flow/tile.mk tile-final` at
+commit c8395a5 in the fourth pass's build area (3 h 37 min: detailed
+routing 1 h 26 min on 8 threads, the routing ECO two rounds with 207 hold
+buffers, 1 h 41 min), then sign-off with `--record` and our own checks. Our
+own checks of the tile pass (audit, SLVT share, utilization, clock trees,
+scan shift, four-state reset) except flat timing, 23.2 ps short on the same
+path to scan_out[20].
+
+The fourth pass's tile (record runs/tile_route_pass4.rst) had failed on the
+12 kept buffers' supply pins (grid, IR drop) and on one clock pin's slew,
+123.66 ps at TT against 60, with setup +2.6 ps and output setup +4.2 ps.
 
 Third pass (record runs/signoff_pass3.rst): `cgra_tile` was SIGNOFF OPEN (24 checks passed; setup +24.4 ps, hold +2.4
 ps): open are the budget run, which fails the bench, coverage, mutants and
@@ -87,25 +85,25 @@ catches the cluster's seven surviving mutants.
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
 | Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +2.6 ps (m_axis_tready into u_egress), hold +2.5 ps | tile_route_pass4, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup -17.5 ps (u_cluster2/scan_out[1] to scan_out[20], open) | tile_route_pass5, sign-off |
 | Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 48,092 routed) | cluster_n8_place, signoff_pass4 |
-| Instances of the top | about 12,000 | 34,483 leaf instances in the final netlist (audit); 22,398 cells with buffers and ties aside (sign-off) | tile_route_pass4 |
+| Instances of the top | about 12,000 | 34,289 leaf instances in the final netlist (audit) | tile_route_pass5 |
 | Cluster utilization | 54% at the start | 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
-| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass4 |
+| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass5 |
 | Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass4) | scripts/slvt_share.py |
-| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass4) | scripts/audit_cells.py |
-| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +57.4 to +99.1 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.9 to +44.7 ps (-9.1 to +8.1 ps on the third pass, with the driving cell in the views) | scripts/clock_tree_report.py, tile_route_pass4 |
-| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 17.1 ps, tile_route_pass4) | sign-off |
-| Slew | 320 ps | passes at both levels (cluster signoff_pass4, tile tile_route_pass4; 9 pins up to 331.5 ps at the tile on the third pass) | sign-off |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); tile not counted on the fourth pass (12 buffers with their supply pins on no net, tile_route_pass4), 1.65% on the third with each cluster's 19.48 mW (signoff_pass3) | sign-off |
+| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass5) | scripts/slvt_share.py |
+| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass5) | scripts/audit_cells.py |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +56.7 to +61.5 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.3 to +7.1 ps | scripts/clock_tree_report.py, tile_route_pass5 |
+| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.3 ps, tile_route_pass5) | sign-off |
+| Slew | 320 ps | passes at both levels (cluster signoff_pass4; tile tile_route_pass5, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass5) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass5) | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass4), at most 1,348 flops | scripts/scan_shift.py |
-| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass4) | scripts/reset_x.py |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup -0.3 ps (u_cluster2 to scan_out[20], func mode), hold +2.5 ps; across the cluster edges setup +318.5 ps, hold +14.9 ps | scripts/flat_timing.py, tile_route_pass4 |
-| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF FAIL (tile_route_pass4): grid and ir on 12 buffers' supply pins, one clock pin's slew, and a pending row with nothing under it, beside the open budget run; misses in signoff/pending | `signoff run` |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass5), at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass5) | scripts/reset_x.py |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup -23.2 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.3 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass5 |
+| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF FAIL (tile_route_pass5) on one output-setup item, 24 checks passed, beside the open budget run; misses in signoff/pending | `signoff run` |
 
 ## Use
 
@@ -139,19 +137,23 @@ requires it to reject.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. The
 main ones: the budget run at 7.19 cycles per header, which also stops the
 tile's coverage, mutants and gate-level budget checks (their figures without
-it are in the table); the 24 supply pins of the kept scan buffers, on no net
-in this build, which fail the tile's grid check and stop its IR-drop count;
-and one clock pin's slew at the tile, 123.66 ps at TT against 60 ps, on a
-register that the tree builder hung on a leaf buffer 96 um away (F15).
+it are in the table); and the tile's output setup from u_cluster2's
+scan_out[1] to the port scan_out[20], 17.5 ps short at SS in func mode in
+sign-off and 23.2 ps in our flat timing (review finding F17). That wire
+runs 238.4 ps from the cluster pin over the spine to the north edge, and
+the flow timed it at +10.1 ps on the global routes, against a budget
+reference register (u_dispatch/current_desc[14], 696.0 ps) that sign-off on
+the routed layout does not choose: there the reference is
+u_ingress/g_skid_row[0].row_data[246] at 656.8 ps, while sign-off's
+port-skew check reads the mean register arrival at 617.2 ps. Which register
+`at_mean_arrival` picks thus moves by tens of ps between sessions, and a
+path that the flow sees as met can miss at sign-off; not read further.
 
-Our own flat timing on the fourth pass (record tile_route_pass4) fails on
-one path: setup is 0.3 ps short at SS in func mode from u_cluster2's
-scan_out1_buffer to the port scan_out[20], which sign-off on the cluster's
-views passes at +4.2 ps. Hold passes (+2.5 ps), and every path across the
-cluster edges passes (setup +318.5 ps, hold +14.9 ps). On the third pass,
-with the driving cell in the views, it had read hold 3.6 ps short on 33
-paths out of u_cluster1 and setup 59.8 ps short from scan_in[20] into
-u_cluster2 (runs/signoff_pass3.rst).
+Our own flat timing on the fifth pass fails on that path alone; hold
+passes (+3.1 ps), and every path across the cluster edges passes (setup
++328.3 ps, hold +20.1 ps). On the fourth pass it read -0.3 ps on the same
+path, and on the third, with the driving cell in the views, hold 3.6 ps
+short on 33 paths out of u_cluster1 (runs/signoff_pass3.rst).
 
 The fourth pass's tile, at global route, had left the wires from the north
 edge's scan ports to the two south clusters unbuffered over about 245 um of
@@ -169,17 +171,24 @@ now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: a fix for the far clock sink (F15), then the tile rebuilt
-from detailed placement (`make tile-final tile-final-audit`; the changed
-detail-placement hook removes that stage's result by itself), about 4 h on
-8 threads, so that the kept buffers' supplies are tied; then the tile's
-sign-off with `--record` and our own checks of both levels (`make
-own-checks-test own-checks sim-checks`). Setup at the tile is +2.6 ps on
-the m_axis_tready budget path, so the rebuild may move it either way. A
-change to the tile's floorplan or placement restarts the tile from that
-stage and leaves the cluster as it is. In a new build area the cluster's
-fill step starts with an empty list of nets to route again, and may stop on
-the same two pins before it passes, about 50 minutes each.
+The next steps: the south clusters' scan outputs (F17), for which the
+scan-buffer hook of F14 extended to the scan_out wires (sized, kept spine
+buffers) or a setup margin on those ports in the flow is the likely fix,
+judged at global route with sign-off's reference; then the tile rebuilt from
+detailed placement (`make -f flow/tile.mk tile-final tile-final-audit`, a
+change in the detail-placement hooks removes that stage's result by
+itself), about 3 h 40 min on 8 threads, then the tile's sign-off with
+`--record` and our own checks (`make own-checks-test own-checks
+sim-checks`). Setup at the tile is +4.7 ps on the m_axis_tready budget
+path, and a hold buffer of the repair after global routing sits on that
+path's D pin with about 6 ps of hold to spare and 118 ps of setup cost
+(record tile_route_pass5); the flow takes no surplus hold buffer out. In
+this build area the ECO stage's digest now counts its settings, so the
+next `tile-final` or `cluster-final` here reruns that level's fill step
+once. A change to the tile's floorplan or placement restarts the tile from
+that stage and leaves the cluster as it is. In a new build area the
+cluster's fill step starts with an empty list of nets to route again, and
+may stop on the same two pins before it passes, about 50 minutes each.
 
 The early views that flow/cgra_tile/cluster_views.sh makes before the
 cluster is routed carry no boundary latencies, so the tile's tree stops on
@@ -192,11 +201,12 @@ tile's layer adjustment is therefore in a hook of its own
 
 The routing ECO runs inside the fill step, which `make` runs again when the
 step's script, the level's edits or its settings change
-(flow/common/stage_inputs.py). Where its router stops on a pin without an
-access point, flow/common/finish.sh runs the step again with that pin's net
-routed from the start. Any other hook script that changes does not rerun its
-stage, since the flow's make does not see it: clean that stage's results by
-hand.
+(flow/common/stage_inputs.py); so do the tile's detailed placement, clock
+tree and global route when their hooks or settings change. Where its router
+stops on a pin without an access point, flow/common/finish.sh runs the step
+again with that pin's net routed from the start. Any other hook script that
+changes does not rerun its stage, since the flow's make does not see it:
+clean that stage's results by hand.
 
 The cluster's bench list takes every run of the tile's bench except `budget`,
 so that its mutants can run. The budget run stays in the tile's list as a
