@@ -288,7 +288,9 @@ Further findings
        inputs passes. The sized buffers' supply pins were left on no net
        (sign-off's grid check), since global_connect leaves a dont-touch cell
        alone; the hook now ties them before the mark. tile_route_pass5,
-       rebuilt with it: sign-off's grid and IR-drop checks pass.
+       rebuilt with it: sign-off's grid and IR-drop checks pass, and setup
+       into the scan inputs reads +133.9 ps at TT. Closed by run for the
+       scan inputs; the scan outputs over the same spine are F17.
    * - F15
      - The tile's tree builder hung one register, u_dispatch/hdr_in_data[223]
        at y 140 um, on a leaf buffer at y 236 um beside the seven u_cfg_bus
