@@ -140,8 +140,9 @@ coverage, mutants and gatesim stay open on the budget run (7.19 cycles per
 header).
 
 With the slack row added to signoff/pending, ``signoff run --only slack``
-(its own --out) is in the excerpts if it finished before the records were
-written.
+(its own --out, build/signoff_only/cgra_tile) read the item OPEN under it::
+
+    SIGNOFF PARTIAL cgra_tile (not signed off): 0 passed; open: slack; not run: lock, design, bench, ...
 
 Our own checks
 --------------
