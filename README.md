@@ -48,7 +48,8 @@ to 96.9 um from their leaf buffers now sit on a leaf within 6.2 um (review
 finding F15). The run went as one `make -f flow/tile.mk tile-final` at
 commit c8395a5 in the fourth pass's build area (3 h 37 min: detailed
 routing 1 h 26 min on 8 threads, the routing ECO two rounds with 207 hold
-buffers, 1 h 41 min), then sign-off with `--record` and our own checks. Our
+buffers, 1 h 41 min), then sign-off with `--record` at commit 2d54a87 and
+our own checks. Our
 own checks of the tile pass (audit, SLVT share, utilization, clock trees,
 scan shift, four-state reset) except flat timing, 23.2 ps short on the same
 path to scan_out[20].
@@ -63,8 +64,8 @@ gate-level checks, and slew on 9 pins. Those steps ran one by one in an
 existing build area, from the flow as of commit 7dbb3e2. RTL freeze is
 declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every
 miss stands in [signoff/pending](signoff/pending) with its figure, and
-runs/signoff.csv holds the recorded figures (both levels' from the fourth
-pass).
+runs/signoff.csv holds the recorded figures (the cluster's from the fourth
+pass, the tile's from the fifth).
 
 Since the third pass the cluster's timing views and the tile's flow have
 changed (records tile_views_trials, tile_grt_pass4_trials and
