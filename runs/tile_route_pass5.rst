@@ -51,14 +51,12 @@ Read on the global routes with the flow's SDC (probe, not a flow report),
 the worst setup paths are u_cluster2/scan_in[5] (-26.6 ps, timed 50 ps
 tighter than sign-off, so +23.4 ps in its terms) and two m_axis_tready
 budget paths into u_egress/m_axis_tdata (-4.3 and -2.7 ps). On the first
-of those, m_axis_tdata[53], a hold buffer of the repair after global
-routing (hold16188, HB4xp67_ASAP7_75t_R) takes 118.4 ps at SS ahead of the
-D pin, while the hold path through it, from
-u_egress/g_buffer_row[6].row_data[53], reads +49.5 ps at FF with it (43.6
-ps of it the buffer's), so the buffer is worth about 6 ps more than it
-costs in hold and 118 ps in setup. The hold repair at global route put it
-in against the clock tree of that moment; why it is surplus now has not
-been read. The ECO's setup repair does not take hold buffers out.
+of those, m_axis_tdata[53], a hold buffer (hold16188, HB4xp67_ASAP7_75t_R)
+takes 118.4 ps at SS ahead of the D pin, while the hold path through it,
+from u_egress/g_buffer_row[6].row_data[53], reads +49.5 ps at FF with it
+(43.6 ps of it the buffer's): without the buffer hold would still pass by
+about 6 ps there. Which repair put it in, and why it is surplus now, has
+not been read. The buffer is still in the final netlist (6_final.v).
 
 Detailed routing
 ----------------

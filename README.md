@@ -181,9 +181,9 @@ change in the detail-placement hooks removes that stage's result by
 itself), about 3 h 40 min on 8 threads, then the tile's sign-off with
 `--record` and our own checks (`make own-checks-test own-checks
 sim-checks`). Setup at the tile is +4.7 ps on the m_axis_tready budget
-path, and a hold buffer of the repair after global routing sits on that
-path's D pin with about 6 ps of hold to spare and 118 ps of setup cost
-(record tile_route_pass5); the flow takes no surplus hold buffer out. In
+path, and on a path of that kind at global route a hold buffer that hold
+did not need took 118 ps of setup (record tile_route_pass5); the flow did
+not take it out. In
 this build area the ECO stage's digest now counts its settings, so the
 next `tile-final` or `cluster-final` here reruns that level's fill step
 once. A change to the tile's floorplan or placement restarts the tile from
