@@ -134,3 +134,7 @@ foreach gate [$block getInsts] {
     [$gate getName] [expr {$latest - $mean}] $removed]
 }
 puts "eco_edits: $trimmed clock chain buffers taken out"
+
+# The step's timing brought to sign-off's where the flow's SDC branch and the
+# session's two corners make them differ (eco_timing.tcl)
+source [file join [file dirname [info script]] eco_timing.tcl]
