@@ -342,3 +342,25 @@ Further findings
      - tile_route_pass5: sign-off's slack check (output_setup/func/SS) and
        our own flat timing (-23.2 ps on the same path). Open, and listed in
        signoff/pending.
+   * - F18
+     - The SDC's flow branch gives the SRAM clock pins (at both levels) and
+       the clock pins of the tile's port registers named ``*_pin`` a hold
+       uncertainty of their own. OpenSTA then takes neither uncertainty
+       from the clock at such a pin, so the flow timed setup into those
+       SRAMs and registers, and every port budget that counted from such a
+       register, without the 35 ps of setup uncertainty that sign-off
+       applies. In the tile's routing ECO of the fifth pass the budget
+       reference was u_egress/data_pin[32], and the path to scan_out[20]
+       read +16.1 ps there against -17.5 ps in sign-off.
+     - medium
+     - The tile's routing ECO gives those pins the clocks' setup
+       uncertainty, read from the SDC (flow/cgra_tile/eco_timing.tcl), so
+       that its repair reads setup as sign-off does. The SDC's flow branch
+       itself still sets hold alone: setting setup there as well restarts
+       both levels from synthesis, and is left to their next rebuild.
+       Sign-off reads no flow branch and is not affected.
+     - Probes of tile_route_pass6 on the fifth pass's routed layout: a
+       path into a header SRAM read 534.7 ps of slack without the
+       uncertainty and 499.7 ps with it. Open for the flow ahead of the
+       tile's routing ECO, and for the cluster's flow, whose sign-off
+       passes (setup +46.3 ps, signoff_pass4).
