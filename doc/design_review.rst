@@ -333,15 +333,21 @@ Further findings
        BUFx12f, 65.6 ps of wire and 200.9 ps of slew ahead of the last), and
        the port's output budget misses by 17.5 ps at SS in func mode.
      - medium
-     - None yet. The flow timed the path at +10.1 ps on the global routes,
-       against a budget reference register 39.2 ps later than sign-off's on
-       the routed layout, so neither its repair after global routing nor
-       the routing ECO worked on it. The likely fix is the scan-buffer
-       hook of F14 for these outputs too (sized, kept spine buffers), or a
-       setup margin on the scan outputs in the flow; not tried.
-     - tile_route_pass5: sign-off's slack check (output_setup/func/SS) and
-       our own flat timing (-23.2 ps on the same path). Open, and listed in
-       signoff/pending.
+     - The tile's routing ECO times the clusters' scan outputs as sign-off
+       does (flow/cgra_tile/eco_timing.tcl): with the clocks' setup
+       uncertainty at its budget reference register (F18), against the
+       register nearest the slow corner's mean, with 15 ps more than the
+       budget for the difference that flat timing reads; and on each such
+       output that misses, it puts a BUFx12f halfway along every wire of the
+       buffer chain over 120 um, ahead of its repair. The ECO had read the
+       path at +16.1 ps, since its reference register carried no setup
+       uncertainty; the 39.2 ps later reference at global route was not read
+       further. The scan-buffer hook of F14 for these outputs was not tried.
+     - tile_route_pass6: one buffer on the 142.2 um wire from place10169 to
+       wire4146, place10169 resized to BUFx12f by the ECO's second round;
+       sign-off's output setup at SS +8.3 ps (-17.5 ps on
+       tile_route_pass5), our own flat timing +2.8 ps on the same path
+       (-23.2 ps). Closed by run.
    * - F18
      - The SDC's flow branch gives the SRAM clock pins (at both levels) and
        the clock pins of the tile's port registers named ``*_pin`` a hold

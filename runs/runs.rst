@@ -210,3 +210,13 @@ abstract are estimates.
      - 15,492 to 0 in seven iterations (1 h 26 min); DRC and LVS clean (sign-off)
      - SIGNOFF FAIL on output setup alone; grid, IR drop (1.65%), clock slew (42.1 ps at TT) and slew pass; budget run open; 34,289 leaf instances, 55.4% of the own area
      - tile_route_pass5.rst
+   * - tile_route_pass6
+     - cgra_tile, the fifth pass's routed layout through the routing ECO again, with its timing brought to sign-off's (eco_timing.tcl), as one make -f flow/tile.mk tile-final at 721e3ae in the build area of signoff_pass4, ECO and routing 8 threads; sign-off at 64bedcf with the two rows that now pass taken out of signoff/pending
+     - routing ECO (two rounds: 1 split buffer on scan_out[20], 219 hold buffers, 5 resized), fill, GDS, whole sign-off with --record, our own checks of both levels
+     - +4.7 (sign-off, m_axis_tready into u_egress); output setup +8.3 (u_cluster2/scan_out[1] to scan_out[20]); flat timing +2.8
+     - 0 (sign-off)
+     - +4.0 (sign-off); flat timing +3.1
+     - not rerun (tile_route_pass5)
+     - ECO routing 628 to 0 and 200 to 0; DRC and LVS clean (sign-off)
+     - SIGNOFF OPEN: 25 passed, open only on the budget run's checks (bench, coverage, mutants, gatesim); IR drop 1.65%, clock slew 42.1 ps at TT; 34,302 leaf instances, 55.4% of the own area
+     - tile_route_pass6.rst

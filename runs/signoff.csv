@@ -13,16 +13,16 @@ cgra_cluster,synth_cells,43548
 cgra_cluster,timed_endpoints,33932
 cgra_cluster,wire_length_um,296823
 cgra_tile,bench_cycles_per_header,4
-cgra_tile,cell_area_um2,4919.44
+cgra_tile,cell_area_um2,4921.07
 cgra_tile,core_area_um2,90664.9
 cgra_tile,die_area_um2,91322.5
 cgra_tile,excepted_endpoints,344
 cgra_tile,exceptions,19
-cgra_tile,hold_slack_ns,0.004011
+cgra_tile,hold_slack_ns,0.003998
 cgra_tile,max_delays_ns,13.528
 cgra_tile,period_ns,1.176
 cgra_tile,power_mw,114.26
-cgra_tile,setup_slack_ns,-0.017528
+cgra_tile,setup_slack_ns,0.004752
 cgra_tile,synth_cells,23867
 cgra_tile,timed_endpoints,39310
-cgra_tile,wire_length_um,479423
+cgra_tile,wire_length_um,479421

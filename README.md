@@ -10,7 +10,7 @@ four memory PEs (a 256x64 SRAM each) and a 16-port Benes switch, and the
 tile returns it with 32 bits of action metadata on a second 256-bit stream.
 Configuration arrives over APB.
 
-![Routed tile of the fifth pass: four clusters in two columns around the spine](runs/tile_route_pass5_tile.png)
+![Routed tile of the sixth pass: four clusters in two columns around the spine](runs/tile_route_pass6_tile.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking, derived sizes and the outline is
@@ -36,23 +36,28 @@ views were then written one corner a session. Our own checks of the
 cluster alone pass (audit, SLVT share, utilization, scan shift, four-state
 reset); flat timing needs the tile.
 
-`cgra_tile` was rebuilt from detailed placement on those views and signed
-off whole on the fifth pass (record runs/tile_route_pass5.rst): **SIGNOFF
-FAIL**, failed on one item, output setup 17.5 ps short at SS in func mode
-from u_cluster2's scan_out[1] to the port scan_out[20]; every other timing
-item passes (setup +4.7 ps, hold +4.0 ps), and so do the grid, IR drop,
-clock slew, slew, port skew, DRC and LVS. Open beside it are the budget run
-and the checks that stop on it. The kept scan buffers now have their
-supplies tied, and the four registers that the tree builder had hung 41.6
-to 96.9 um from their leaf buffers now sit on a leaf within 6.2 um (review
-finding F15). The run went as one `make -f flow/tile.mk tile-final` at
-commit c8395a5 in the fourth pass's build area (3 h 37 min: detailed
-routing 1 h 26 min on 8 threads, the routing ECO two rounds with 207 hold
-buffers, 1 h 41 min), then sign-off with `--record` at commit 2d54a87 and
-our own checks. Our
-own checks of the tile pass (audit, SLVT share, utilization, clock trees,
-scan shift, four-state reset) except flat timing, 23.2 ps short on the same
-path to scan_out[20].
+`cgra_tile` is **SIGNOFF OPEN** on the sixth pass (record
+runs/tile_route_pass6.rst): 25 checks passed, and what stays open is the
+budget run and the checks that stop on it (bench, coverage, mutants,
+gatesim), all listed in signoff/pending. Setup +4.7 ps at SS, output setup
++8.3 ps, hold +4.0 ps at FF; the grid, IR drop (1.65%), clock slew, slew,
+port skew, DRC and LVS pass. The sixth pass took the fifth pass's routed
+layout through the routing ECO again (one `make -f flow/tile.mk tile-final`
+at commit 721e3ae, 2 h 10 min), with the ECO's timing brought to sign-off's
+(flow/cgra_tile/eco_timing.tcl, review findings F17 and F18): the clocks'
+setup uncertainty at the SRAM and port-register clock pins, which the SDC's
+flow branch leaves without one; the clusters' scan outputs against the
+register nearest the slow mean with 15 ps more; and a buffer halfway on the
+142 um wire to scan_out[20]. Sign-off ran whole with `--record` at commit
+64bedcf. Our own checks of the tile all pass (audit, SLVT share,
+utilization, clock trees, flat timing +2.8 ps, scan shift, four-state
+reset).
+
+The fifth pass's tile (record runs/tile_route_pass5.rst), rebuilt from
+detailed placement at commit c8395a5, had failed on that output alone,
+17.5 ps short from u_cluster2's scan_out[1] to the port scan_out[20], and
+flat timing 23.2 ps short on the same path; its tree and routes are those
+of the sixth pass.
 
 The fourth pass's tile (record runs/tile_route_pass4.rst) had failed on the
 12 kept buffers' supply pins (grid, IR drop) and on one clock pin's slew,
@@ -86,25 +91,25 @@ catches the cluster's seven surviving mutants.
 | Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
 | Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
 | Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup -17.5 ps (u_cluster2/scan_out[1] to scan_out[20], open) | tile_route_pass5, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup +8.3 ps (u_cluster2/scan_out[1] to scan_out[20]) | tile_route_pass6, sign-off |
 | Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 48,092 routed) | cluster_n8_place, signoff_pass4 |
-| Instances of the top | about 12,000 | 34,289 leaf instances in the final netlist (audit) | tile_route_pass5 |
+| Instances of the top | about 12,000 | 34,302 leaf instances in the final netlist (audit) | tile_route_pass6 |
 | Cluster utilization | 54% at the start | 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
-| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass5 |
+| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass6 |
 | Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
 | Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass5) | scripts/slvt_share.py |
-| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass5) | scripts/audit_cells.py |
-| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +56.7 to +61.5 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.3 to +7.1 ps | scripts/clock_tree_report.py, tile_route_pass5 |
-| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.3 ps, tile_route_pass5) | sign-off |
-| Slew | 320 ps | passes at both levels (cluster signoff_pass4; tile tile_route_pass5, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass5) | sign-off |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass5) | sign-off |
+| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass6) | scripts/slvt_share.py |
+| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass6) | scripts/audit_cells.py |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +56.7 to +61.5 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.3 to +7.1 ps | scripts/clock_tree_report.py, tile_route_pass6 |
+| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.6 ps, tile_route_pass6) | sign-off |
+| Slew | 320 ps | passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass5), at most 1,348 flops | scripts/scan_shift.py |
-| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass5) | scripts/reset_x.py |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup -23.2 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.3 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass5 |
-| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF FAIL (tile_route_pass5) on one output-setup item, 24 checks passed, beside the open budget run; misses in signoff/pending | `signoff run` |
+| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
+| Flat timing across the hierarchy | setup at SS, hold at FF | setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
+| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF OPEN (tile_route_pass6), 25 checks passed, open only on the budget run's checks; misses in signoff/pending | `signoff run` |
 
 ## Use
 
@@ -135,26 +140,30 @@ requires it to reject.
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure. The
-main ones: the budget run at 7.19 cycles per header, which also stops the
-tile's coverage, mutants and gate-level budget checks (their figures without
-it are in the table); and the tile's output setup from u_cluster2's
-scan_out[1] to the port scan_out[20], 17.5 ps short at SS in func mode in
-sign-off and 23.2 ps in our flat timing (review finding F17). That wire
-runs 238.4 ps from the cluster pin over the spine to the north edge, and
-the flow timed it at +10.1 ps on the global routes, against a budget
-reference register (u_dispatch/current_desc[14], 696.0 ps) that sign-off on
-the routed layout does not choose: there the reference is
-u_ingress/g_skid_row[0].row_data[246] at 656.8 ps, while sign-off's
-port-skew check reads the mean register arrival at 617.2 ps. Which register
-`at_mean_arrival` picks thus moves by tens of ps between sessions, and a
-path that the flow sees as met can miss at sign-off; not read further.
+Every miss stands in [signoff/pending](signoff/pending) with its figure:
+the budget run at 7.19 cycles per header, which also stops the tile's
+coverage, mutants and gate-level budget checks (their figures without it
+are in the table). Nothing else is open at either level.
 
-Our own flat timing on the fifth pass fails on that path alone; hold
-passes (+3.1 ps), and every path across the cluster edges passes (setup
-+328.3 ps, hold +20.1 ps). On the fourth pass it read -0.3 ps on the same
-path, and on the third, with the driving cell in the views, hold 3.6 ps
-short on 33 paths out of u_cluster1 (runs/signoff_pass3.rst).
+The tile's output setup to scan_out[20] (review finding F17) is closed by
+the sixth pass with 8.3 ps to spare in sign-off and 2.8 ps in our flat
+timing, so flat timing has little margin on that path. The flow had read
+it as met because the SDC's flow branch gives the SRAM clock pins and the
+tile's `*_pin` port registers a hold uncertainty of their own, and OpenSTA
+then applies no setup uncertainty at those pins: setup into them, and every
+port budget that counts from such a register, was timed 35 ps looser in the
+flow than in sign-off (F18). The routing ECO of the tile now restores it;
+the flow's earlier stages at both levels, and the cluster's ECO, do not.
+Setting setup beside hold in the SDC's flow branch restarts both levels
+from synthesis and is left to their next rebuild. At global route the
+tile's budget reference was another register (u_dispatch/current_desc[14]),
+and why the path read +10.1 ps there was not read further.
+
+Our own flat timing reads that path about 6 ps worse than sign-off on the
+clusters' views (+2.8 against +8.3 ps on the sixth pass, -23.2 against
+-17.5 ps on the fifth); on the fourth pass it read -0.3 ps there, and on
+the third, with the driving cell in the views, hold 3.6 ps short on 33
+paths out of u_cluster1 (runs/signoff_pass3.rst).
 
 The fourth pass's tile, at global route, had left the wires from the north
 edge's scan ports to the two south clusters unbuffered over about 245 um of
@@ -172,24 +181,22 @@ now caught by the regs run (30 of 30 and 20 of 20, record
 mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
 headers only, so a change of the RTL's timing could hide it again.
 
-The next steps: the south clusters' scan outputs (F17), for which the
-scan-buffer hook of F14 extended to the scan_out wires (sized, kept spine
-buffers) or a setup margin on those ports in the flow is the likely fix,
-judged at global route with sign-off's reference; then the tile rebuilt from
-detailed placement (`make -f flow/tile.mk tile-final tile-final-audit`, a
-change in the detail-placement hooks removes that stage's result by
-itself), about 3 h 40 min on 8 threads, then the tile's sign-off with
-`--record` and our own checks (`make own-checks-test own-checks
-sim-checks`). Setup at the tile is +4.7 ps on the m_axis_tready budget
-path, and on a path of that kind at global route a hold buffer that hold
-did not need took 118 ps of setup (record tile_route_pass5); the flow did
-not take it out. In
-this build area the ECO stage's digest now counts its settings, so the
-next `tile-final` or `cluster-final` here reruns that level's fill step
-once. A change to the tile's floorplan or placement restarts the tile from
-that stage and leaves the cluster as it is. In a new build area the
-cluster's fill step starts with an empty list of nets to route again, and
-may stop on the same two pins before it passes, about 50 minutes each.
+The next steps: set setup uncertainty beside hold at the SRAM and `*_pin`
+clock pins in the SDC's flow branch (F18), which restarts both levels from
+synthesis (`make signoff`, more than ten hours by the step times of
+signoff_pass4 and tile_route_pass5), and with it
+take the ECO's first part out of flow/cgra_tile/eco_timing.tcl; the
+margins on the tile's tightest paths are few ps (setup +4.7 ps on the
+m_axis_tready budget path, output setup +8.3 ps, hold +4.0 ps). On a path
+of the m_axis_tready kind at global route a hold buffer that hold did not
+need took 118 ps of setup (record tile_route_pass5); the flow did not take
+it out, and it is still in the sixth pass's netlist. In this build area the
+cluster's ECO digest counts its settings since the fifth pass, so the next
+`cluster-final` here reruns its fill step once. A change to the tile's
+floorplan or placement restarts the tile from that stage and leaves the
+cluster as it is. In a new build area the cluster's fill step starts with
+an empty list of nets to route again, and may stop on the same two pins
+before it passes, about 50 minutes each.
 
 The early views that flow/cgra_tile/cluster_views.sh makes before the
 cluster is routed carry no boundary latencies, so the tile's tree stops on
