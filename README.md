@@ -19,9 +19,10 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
-Fourth pass (record runs/signoff_pass4.rst): both levels are being rebuilt
-from the checkout on a new machine, with the flow's changes since the third
-pass (below). The steps of `make signoff` ran one by one in one build area,
+From the fourth pass on (record runs/signoff_pass4.rst), both levels were
+rebuilt from the checkout on a new machine, with the flow's changes since
+the third pass (below), and the tile was then rebuilt in the same build area
+(fifth and sixth passes). The steps of `make signoff` ran one by one there,
 not as one `make signoff` on a clean clone.
 
 `cgra_cluster` is **SIGNOFF PASS** on the fourth pass (27 checks passed;
