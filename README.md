@@ -148,8 +148,8 @@ are in the table). Nothing else is open at either level.
 
 The tile's output setup to scan_out[20] (review finding F17) is closed by
 the sixth pass with 8.3 ps to spare in sign-off and 2.8 ps in our flat
-timing, so flat timing has little margin on that path. The flow had read
-it as met because the SDC's flow branch gives the SRAM clock pins and the
+timing, so flat timing has little margin on that path. The routing ECO had
+read it as met because the SDC's flow branch gives the SRAM clock pins and the
 tile's `*_pin` port registers a hold uncertainty of their own, and OpenSTA
 then applies no setup uncertainty at those pins: setup into them, and every
 port budget that counts from such a register, was timed 35 ps looser in the
