@@ -35,11 +35,10 @@ bench:
 mutants:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
 
-# Coverage at both levels, and mutants of the cluster, whose bench list takes
-# every passing run of the tile's bench. The tile's own mutants need every
-# run to pass, and the budget run is still open.
+# Coverage and mutants at both levels. The cluster's bench list takes every
+# run of the tile's bench.
 coverage:
-	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/coverage
+	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/coverage
 	signoff run signoff/cgra_cluster.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out build/signoff/cluster_function
 

@@ -5,7 +5,8 @@ source /opt/signoff/sdc.tcl
 # Clock
 set period 1176
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks clk]
+set setup_uncertainty 35
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # OCV
@@ -24,8 +25,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # Hold at the SRAM inputs read up to 9 ps worse after extraction than at
   # global route, where the last repair runs. The flow keeps 10 ps more there.
+  # A pin with an uncertainty of its own takes neither value from its clock,
+  # so the pins get the clock's setup uncertainty as well.
   set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
   set_clock_uncertainty -hold 18 $sram_clocks
+  set_clock_uncertainty -setup $setup_uncertainty $sram_clocks
 }
 
 # Port environment

@@ -7,7 +7,8 @@ set clk_period 1176
 set apb_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
-set_clock_uncertainty -setup 35 [get_clocks {clk apb_clk}]
+set setup_uncertainty 35
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
 # OCV
@@ -58,13 +59,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # 10 ps more there, as the cluster's does.
   set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
   set_clock_uncertainty -hold 18 $sram_clocks
+  set_clock_uncertainty -setup $setup_uncertainty $sram_clocks
   # Hold on the paths out of the clusters read up to 17.5 ps worse in flat
   # timing than in the tile's timing on the clusters' views, where the flow
   # repairs it (run tile_n8_balance). The flow keeps 20 ps more hold at the
   # tile registers that take a cluster output, the port registers named
   # *_pin in dispatch, egress and the configuration bus.
+  # A pin with an uncertainty of its own takes neither value from its clock,
+  # so these pins and the SRAM clock pins get the clock's setup uncertainty
+  # as well.
   set cluster_output_clocks [get_pins -of_objects [get_cells -hierarchical *_pin*] -filter "name == CLK"]
   set_clock_uncertainty -hold 28 $cluster_output_clocks
+  set_clock_uncertainty -setup $setup_uncertainty $cluster_output_clocks
 }
 
 # Port environment

@@ -64,6 +64,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
+      "+test=budget",
       "+test=regs",
       "+test=stalls +seed=2",
       "+test=core_reset +seed=3",

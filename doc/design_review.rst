@@ -189,7 +189,8 @@ Further findings
      - ``workload`` and ``stalls`` (order and data against the model).
    * - F7
      - Four scan chains of at most 1,600 flops hold 6,400 flops, and the
-       cluster has about 7,200 (inbox and outbox alone hold 2,048).
+       cluster has about 7,200 (inbox and outbox alone hold 2,048). With the
+       two-header outbox of F11 it has 9,211 at synthesis.
      - medium
      - Six chains in the cluster.
      - CI floorplan and scan check (chain count and length).
@@ -226,10 +227,22 @@ Further findings
        phases of a slot. The outbox's reads and the inbox's writes then miss
        their windows, and the tile runs at 7.19 cycles per header.
      - high
-     - None yet. A two-header outbox reached 6.12 and 5.89 and was not kept;
-       the limit is the port sharing at L = 16 and the header-buffer window.
-       Open.
-     - ``budget`` (open; record bench_budget_outbox_window).
+     - In this mix ingress, egress, the header buffer and the SRAM ports are
+       all full at line rate, so no stage can make up a lost cycle, and the
+       figure holds only if every packet takes the same time from ingress to
+       egress. The one-header outbox tied the reads to the pull, and the slot
+       start and the offer followed the arrival and the reads, whose cycles
+       depend on the steps that the programs hold. The outbox now holds two
+       headers, a slot starts no earlier than 27 cycles after its header's
+       beat 0 at the pins (the header is then whole in the inbox before the
+       slot ahead of it), and a finished packet is offered no earlier than
+       23 cycles after its step L-1 (after the latest read that the next
+       slot's free cycles allow, and early enough that the entry is free two
+       slots later). Two-header outboxes without the fixed times reached 6.12
+       and 5.89.
+     - ``budget``: 4.00 cycles per header, every other run unchanged (record
+       bench_budget_fixed_latency, which also gives the range of both times
+       over which the run passes).
    * - F12
      - The tile's tree builder balances its registers to each cluster clock
        pin plus the view's ``max_clock_tree_path``, the latest register inside

@@ -287,7 +287,7 @@ Port                  Dir    Bits  Description
 ``hdr_in_data``       in     256
 ``hdr_in_desc``       in     32    Descriptor, read with beat 0
 ``hdr_in_credit``     out    1     One-cycle pulse: a header has left the inbox
-``hdr_out_valid``     out    1     A whole header waits in the outbox
+``hdr_out_valid``     out    1     The outbox offers a whole header
 ``hdr_out_data``      out    256
 ``hdr_out_meta``      out    32
 ``hdr_out_ready``     in     1     One-cycle pull pulse
@@ -312,11 +312,13 @@ per header, and gets one back for each ``hdr_in_credit`` pulse. The cluster
 pulses ``hdr_in_credit`` as soon as all 16 words of the header in its inbox are
 written to the SRAMs.
 
-Header out. ``hdr_out_valid`` is high while a whole header waits in the outbox.
+Header out. ``hdr_out_valid`` is high while the outbox offers a whole header
+(below: a header is offered once its rows are in and, if its slot's step L-1
+was in cycle e, from cycle e+23 at the earliest).
 A pull is ``hdr_out_ready`` high for one cycle. If the pin shows the pull in
 cycle t, the cluster drives beats 0, 1, 2 and 3 on ``hdr_out_data`` in cycles
 t+2, t+3, t+4 and t+5, with ``hdr_out_meta`` constant from t+2 to t+5.
-``hdr_out_valid`` is low from t+2 until the next header is whole in the outbox.
+``hdr_out_valid`` is low from t+2 until the next header is offered.
 A pull while no header waits is ignored. The tile pulls a cluster only when it
 has reserved four beats of room, and never twice in eight cycles.
 
@@ -402,7 +404,9 @@ A cluster runs one packet at a time, in a slot of L cycles (16 to 64). Cycle
 descriptor) selects the configuration of every PE, the switch settings and the
 slot control. At the end of step L-1 every PE and the switch load the next
 packet's context, and the next slot starts without a bubble. If the next header
-is not yet in the SRAMs, or two finished packets still wait for the outbox, the
+is not yet in the SRAMs, or its beat 0 was at the pins less than 27 cycles
+before (step 0 of its slot comes no earlier than cycle t+27 if beat 0 was at
+the pins in cycle t), or two finished packets still wait for the outbox, the
 cluster waits. While it waits every PE register and the step counter hold, and
 the next slot starts in exactly the state it would have had without the wait.
 
@@ -535,6 +539,23 @@ one slot (64 cycles) and the moves ahead of it.
 Inbox and outbox. The inbox holds two headers of four beats, each with its
 descriptor. It writes the next header's rows once the running slot has
 started, at most one header ahead, and the second header waits in the inbox.
-The outbox holds four beats and the metadata, and reads a finished packet's
-rows once the slot has ended, beat by beat as the previous header's beats
-leave.
+The outbox holds two headers of four beats, each with its metadata, and
+reads a finished packet's rows, in every memory PE the older packet's first,
+into an entry once the entry is free. An entry takes the oldest finished
+packet in the cycle after the entry is free, and at the earliest in the cycle
+after the packet's step L-1. The older entry offers its header at the pins
+once all its rows are in and 22 cycles after the entry took the packet, so in
+cycle e+23 at the earliest, where step L-1 of the packet's slot was in cycle
+e. A pull sends it and frees the entry with its last beat.
+
+At line rate with L = 16 the two earliest times give every packet the same
+latency, whatever steps its program and the next packets' programs hold the
+SRAM ports in. A header whose slot starts 27 cycles after its beat 0 is
+whole in the inbox before the slot ahead of it starts, so its four writes fit
+in that slot's free port cycles; the reads of a finished packet fit in the
+next slot's, ending by its step 15; and the offer at e+23 lies after the
+latest such read (step 15 of the next slot, cycle e+16, lands by e+18 and is
+offered at the pins by e+20) and early enough that the entry is free again
+when the packet after next finishes. The slot length, the programs' access
+pattern and configuration traffic within the budget then change no packet's
+timing, and the egress stream has no gaps that the clusters make.

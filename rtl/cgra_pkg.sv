@@ -64,6 +64,12 @@ package cgra_pkg;
   // cluster header path
   localparam int CLUSTER_BEATS = 4;
   localparam int CLUSTER_AREA_BITS = 5;
+  // Earliest slot start, in cycles after a header's beat 0 is captured in the
+  // inbox, and earliest offer of a finished packet, in cycles after its
+  // outbox entry takes it: at line rate every packet then has the same
+  // latency (specification, Inbox and outbox)
+  localparam int HEADER_AGE = 24;
+  localparam int RELEASE_AGE = 20;
 
   // APB map
   localparam logic [31:0] TILE_ID = 32'h4347_5241;

@@ -25,6 +25,7 @@ module cluster_inbox
 
   // header waiting for its slot
   output logic                         header_ready,
+  output logic                         header_aged,
   output logic [31:0]                  header_descriptor,
   output logic [CLUSTER_AREA_BITS-1:0] header_area,
   input  logic                         header_taken,
@@ -43,6 +44,9 @@ module cluster_inbox
   logic [31:0]                  descriptor;
   logic [CLUSTER_AREA_BITS-1:0] area;
   logic [2:0]                   pointer [N_MPE];
+  logic [4:0]                   entry_age [ENTRIES];
+  logic [4:0]                   waiting_age;
+  logic [4:0]                   waiting_age_next;
 
   // beat rows
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -134,6 +138,39 @@ module cluster_inbox
 
   // context of the header that waits in this cycle or the next
   assign upcoming_context = complete ? descriptor[16:15] : header_descriptor[16:15];
+
+  // Age of each entry's header from its beat 0, and of the waiting header.
+  // The waiting header may start its slot once HEADER_AGE cycles have passed
+  // since its beat 0, so that at line rate every header starts at the same
+  // distance from its arrival and is whole here before the slot ahead of it.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_age[entry] <= '0;
+      end else if (beat_valid && fill_entry == 1'(entry) && beat_count == 2'd0) begin
+        entry_age[entry] <= '0;
+      end else if (entry_age[entry] != '1) begin
+        entry_age[entry] <= entry_age[entry] + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    waiting_age_next = complete ? entry_age[head_entry] : waiting_age;
+    if (waiting_age_next != '1) begin
+      waiting_age_next = waiting_age_next + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_age <= '0;
+      header_aged <= 1'b0;
+    end else begin
+      waiting_age <= waiting_age_next;
+      header_aged <= waiting_age_next >= 5'(HEADER_AGE);
+    end
+  end
 
   // header waiting for its slot
   always_ff @(posedge clk) begin

@@ -64,6 +64,7 @@ module cluster_seq
 );
 
   logic                         header_ready;
+  logic                         header_aged;
   logic [31:0]                  waiting_descriptor;
   logic [CLUSTER_AREA_BITS-1:0] waiting_area;
   logic                         finishing;
@@ -88,6 +89,7 @@ module cluster_seq
     .write_data        (inbox_data),
     .write_grant       (inbox_grant),
     .header_ready      (header_ready),
+    .header_aged       (header_aged),
     .header_descriptor (waiting_descriptor),
     .header_area       (waiting_area),
     .header_taken      (load_context),
@@ -122,7 +124,7 @@ module cluster_seq
   assign finishing = running && slot_last;
   assign boundary_next = !running || slot_last;
   assign waiting_after = {1'b0, waiting_count} + {2'd0, finishing} - {2'd0, taking};
-  assign load_context = boundary_next && header_ready && waiting_after < 3'd2;
+  assign load_context = boundary_next && header_ready && header_aged && waiting_after < 3'd2;
   assign next_context = waiting_descriptor[16:15];
   assign next_descriptor = waiting_descriptor;
   assign next_header_area = waiting_area;

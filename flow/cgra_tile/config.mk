@@ -118,8 +118,7 @@ export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report_pre.tcl
 export ECO_EDITS_TCL = $(TILE_DIR)/eco_edits.tcl
 export ECO_GATE_LATE_PS = 40
 export ECO_GATE_TARGET_PS = 15
-# The step then times setup at the SRAM and port-register clock pins with the
-# clocks' uncertainty, and the clusters' scan outputs from the register
+# The step then times the clusters' scan outputs from the register
 # nearest the slow corner's mean, with 15 ps more than their budget, and on
 # each of those that misses it splits every wire of its buffer chain whose
 # driver lies more than 120 um from its load (eco_timing.tcl).

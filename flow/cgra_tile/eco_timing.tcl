@@ -1,27 +1,12 @@
 # Tile edits in the routing ECO, sourced by eco_edits.tcl: the step's timing
-# brought to sign-off's where the flow's SDC branch and the session's corners
-# make them differ. The first two act on this session's constraints only,
-# the third adds buffers.
+# brought to sign-off's where the session's corners make them differ. The
+# first acts on this session's constraints only, the second adds buffers.
 #
-# 1. Setup uncertainty at the pins with a hold uncertainty of their own
+# The setup uncertainty at the SRAM clock pins and the *_pin port registers,
+# which this step once set because the SDC's flow branch gave those pins a
+# hold uncertainty alone (review finding F18), now comes from the SDC.
 #
-# The SDC's flow branch gives the SRAM clock pins and the clock pins of the
-# port registers named *_pin extra hold uncertainty. OpenSTA keeps a pin's
-# uncertainty apart from its clock's, and a pin that has one takes neither
-# value from the clock: setup into those registers and SRAMs, and every port
-# budget that counts from such a register, was timed in the flow without the
-# 35 ps of setup uncertainty that sign-off, which reads no flow branch,
-# applies. On the fifth pass's routed layout the register that
-# at_mean_arrival took in this step was u_egress/data_pin[32], within 0.1 ps
-# of the mean arrival at both corners, as sign-off's at SS lies at the slow
-# mean; but its clock pin has such an uncertainty, and the path from
-# u_cluster2/scan_out[1] to the port scan_out[20] read +16.1 ps here, with no
-# uncertainty in its required time, where sign-off read -17.5 ps (probes of
-# run tile_route_pass6; run tile_route_pass5). The step gives those pins the
-# clocks' setup uncertainty, read from the SDC; a path into an SRAM then
-# reads 35.0 ps less slack, and the one to scan_out[20] -19.3 ps.
-#
-# 2. The budgets of the clusters' scan outputs
+# 1. The budgets of the clusters' scan outputs
 #
 # The clusters' scan outputs, the ports nearest their budget, are timed here
 # with ECO_SCAN_OUT_MARGIN_PS more than their SDC budget of half the clk
@@ -33,7 +18,7 @@
 # hold keeps the SDC's. The APB chain's output, scan_out[6], stays on
 # apb_clk.
 #
-# 3. Long wires on those outputs
+# 2. Long wires on those outputs
 #
 # The scan outputs of the south clusters run about 230 um up the spine to the
 # north edge through three buffers that the flow placed unevenly: on the
@@ -117,24 +102,7 @@ namespace eval ::tile_eco {
   }
 }
 
-# 1. Setup uncertainty, as the SDC gives it to both clocks
-set file [open $::env(PROJECT_SDC)]
-set eco_sdc_text [read $file]
-close $file
-if {![regexp {\nset_clock_uncertainty -setup (\S+) \[get_clocks \{clk apb_clk\}\]} $eco_sdc_text -> eco_setup_uncertainty]} {
-  error "eco_timing: no setup uncertainty of clk and apb_clk in $::env(PROJECT_SDC)"
-}
-set eco_sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set eco_pin_clocks [get_pins -of_objects [get_cells -hierarchical *_pin*] -filter "name == CLK"]
-if {[llength $eco_sram_clocks] != 5 || [llength $eco_pin_clocks] == 0} {
-  error "eco_timing: [llength $eco_sram_clocks] SRAM clock pins (5 expected), [llength $eco_pin_clocks] port register clock pins"
-}
-set_clock_uncertainty -setup $eco_setup_uncertainty $eco_sram_clocks
-set_clock_uncertainty -setup $eco_setup_uncertainty $eco_pin_clocks
-puts [format "eco_timing: setup uncertainty %s ps at %d SRAM and %d port register clock pins" \
-  $eco_setup_uncertainty [llength $eco_sram_clocks] [llength $eco_pin_clocks]]
-
-# 2. The clusters' scan outputs
+# 1. The clusters' scan outputs
 set eco_scan_ports {}
 foreach port [get_ports -quiet {scan_out[*]}] {
   if {[get_full_name $port] ne "scan_out\[6\]"} {
@@ -150,7 +118,7 @@ set_output_delay -clock clk -reference_pin $eco_scan_reference -max $eco_scan_bu
 puts [format "eco_timing: %d scan outputs timed from %s (%.1f ps from the slow mean %.1f ps), -max %.1f ps" \
   [llength $eco_scan_ports] $eco_scan_label $eco_scan_off $eco_scan_mean $eco_scan_budget]
 
-# 3. Long wires on the scan outputs that miss their budget
+# 2. Long wires on the scan outputs that miss their budget
 set eco_split_dbu [expr {round($::env(ECO_SCAN_OUT_SPLIT_UM) * [$block getDbUnitsPerMicron])}]
 set eco_split_master BUFx12f_ASAP7_75t_R
 set eco_split_count 0
