@@ -91,6 +91,27 @@ in its requester's operand register in step L - 1 (four cycles of fixed
 latency), so nothing is in flight when the next context loads, and the state a
 slot starts in does not depend on how long the cluster waited for it.
 
+At L = 16 with the full budget and a configuration access in step 0, all 16
+port cycles of a memory PE are booked, and at line rate ingress, egress and
+the header buffer are busy in every cycle too. No stage can make up a lost
+cycle, so the egress stream has no gaps only if every packet takes the same
+number of cycles from ingress to egress, whichever steps the programs hold.
+The cluster gives it two earliest times (specification, Inbox and outbox). A
+slot starts no earlier than 27 cycles after its header's beat 0 is at the
+pins: a header arrives 16 cycles after the one ahead of it, so it is whole in
+the inbox 4 cycles after its beat 0 and before the slot ahead of it starts
+(27 - 16 = 11 cycles after its beat 0), and its four writes take the first
+four of that slot's eight free port cycles. A finished packet is offered no
+earlier than 23 cycles after its last step: the next slot's free cycles end
+by its step 15, whose read is offered at the pins 20 cycles after the last
+step, and the outbox, which holds two headers, must have the entry free again
+when the packet after next finishes, 32 cycles later. The budget run holds
+four cycles per header for slot starts from 21 to 31 cycles after beat 0 and
+offers from 17 to 25 cycles after the last step (run
+bench_budget_fixed_latency); the design takes 27 and 23. The first header of
+an idle cluster waits as long as later ones, so its latency from ingress to
+egress is the line-rate one.
+
 Clocks and resets
 -----------------
 
@@ -231,18 +252,24 @@ its own. The testbench's sustained workload mixes these contexts at L = 16.
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen as of commit e1ae0b2, the change to eight compute PEs. The
+The RTL was frozen as of commit e1ae0b2, the change to eight compute PEs. The
 first full pass to GDS at both levels called for no RTL change, only flow and
-constraint fixes, and every later change to the RTL goes through the ECO
-process with its own sign-off configuration.
+constraint fixes. The budget run, the test of review finding R3, then stayed
+open through the sixth pass at 7.19 cycles per header, and its fix (review
+finding F11: the two-header outbox and the fixed slot start and offer times)
+changed the cluster's RTL at commit cf16c50. The RTL is frozen again as of
+that commit, and both levels are rebuilt from it; every later change to the
+RTL goes through the ECO process with its own sign-off configuration.
 
-The outlines follow from the starting utilization targets. The cluster's core
-holds its synthesized cells (5,200 um2, ABC's buffers included, because the
-repair after placement puts about as much back), the growth to scan flops
-(590 um2), the four SRAMs (2,809 um2) and the taps (about 40 um2). At 54% that
-is 15,998 um2, which at 0.96 height over width and whole row pairs gives a
-core of 129.114 x 124.200 um and, with a 0.54 um margin, a die of
-130.194 x 125.280 um (16,311 um2).
+The outlines follow from the starting utilization targets. At commit cf16c50
+the cluster's core holds its synthesized cells (5,680 um2, ABC's buffers
+included, because the repair after placement puts about as much back), the
+growth to scan flops (671 um2), the four SRAMs (2,809 um2) and the taps
+(about 41 um2). At 54% that is about 17,039 um2, which at 0.96 height over width
+and whole row pairs gives a core of 133.272 x 127.980 um and, with a 0.54 um
+margin, a die of 134.352 x 129.060 um (17,340 um2; floorplan log of the
+rebuild from cf16c50). Before the change the cells took 5,200 um2 and the die
+was 130.194 x 125.280 um (16,311 um2).
 
 The tile places the four clusters in two columns with a 12 um channel in each
 column, and sizes the spine between the columns for its own cells (12,238 um2

@@ -19,13 +19,38 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
+The RTL changed after the sixth pass, at commit cf16c50, for the budget run,
+which had stayed at 7.19 cycles per header (review finding F11, record
+runs/bench_budget_fixed_latency.rst): the cluster's outbox holds two headers,
+a slot starts no earlier than 27 cycles after its header's beat 0, and a
+finished packet is offered no earlier than 23 cycles after its last step, so
+that at line rate every packet has the same latency whatever steps the
+programs hold. On the RTL of that commit the bench passes all twelve runs
+(budget and workload 4.00 cycles per header, 36.3 s for the twelve runs),
+the tile's coverage is 100% of lines and branches, and the tile's mutants
+and the cluster's checks run again with the budget run in both lists
+(figures in the table). The same commit sets the clocks' setup uncertainty
+beside the hold uncertainty at the SRAM and `*_pin` clock pins in the SDC's
+flow branch (F18), so the tile's routing ECO no longer sets it, and
+signoff/pending is empty.
+
+Both levels are rebuilt from that commit by one `make signoff` on a clean
+clone in a new build area, started at 04:29 UTC on 2026-12-28; the cluster's
+new floorplan is 134.352 x 129.060 um at 54% (doc/plan.rst, Outline and RTL
+freeze). It had not finished when these figures were written, so **neither
+level is signed off on the current RTL**. Every layout, timing, power and
+sign-off figure below is of the layouts built from the RTL before cf16c50,
+and the rows of the table say so.
+
+### Layouts of the RTL before cf16c50
+
 From the fourth pass on (record runs/signoff_pass4.rst), both levels were
 rebuilt from the checkout on a new machine, with the flow's changes since
 the third pass (below), and the tile was then rebuilt in the same build area
 (fifth and sixth passes). The steps of `make signoff` ran one by one there,
 not as one `make signoff` on a clean clone.
 
-`cgra_cluster` is **SIGNOFF PASS** on the fourth pass (27 checks passed;
+`cgra_cluster` was **SIGNOFF PASS** on the fourth pass (27 checks passed;
 setup +46.3 ps, hold +3.1 ps, no router marker; sign-off at commit 260a10e).
 It was placed at commit 088e3d2, routed at 52f37b8 in 3 h 30 min on 8
 threads, and filled at 260a10e: the fill step, with the repair on the routed
@@ -37,10 +62,10 @@ views were then written one corner a session. Our own checks of the
 cluster alone pass (audit, SLVT share, utilization, scan shift, four-state
 reset); flat timing needs the tile.
 
-`cgra_tile` is **SIGNOFF OPEN** on the sixth pass (record
-runs/tile_route_pass6.rst): 25 checks passed, and what stays open is the
+`cgra_tile` was **SIGNOFF OPEN** on the sixth pass (record
+runs/tile_route_pass6.rst): 25 checks passed, and what stayed open was the
 budget run and the checks that stop on it (bench, coverage, mutants,
-gatesim), all listed in signoff/pending. Setup +4.7 ps at SS, output setup
+gatesim), then listed in signoff/pending. Setup +4.7 ps at SS, output setup
 +8.3 ps, hold +4.0 ps at FF; the grid, IR drop (1.65%), clock slew, slew,
 port skew, DRC and LVS pass. The sixth pass took the fifth pass's routed
 layout through the routing ECO again (one `make -f flow/tile.mk tile-final`
@@ -68,10 +93,9 @@ Third pass (record runs/signoff_pass3.rst): `cgra_tile` was SIGNOFF OPEN (24 che
 ps): open are the budget run, which fails the bench, coverage, mutants and
 gate-level checks, and slew on 9 pins. Those steps ran one by one in an
 existing build area, from the flow as of commit 7dbb3e2. RTL freeze is
-declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze). Every
-miss stands in [signoff/pending](signoff/pending) with its figure, and
+declared at commit e1ae0b2 (doc/plan.rst, Outline and RTL freeze).
 runs/signoff.csv holds the recorded figures (the cluster's from the fourth
-pass, the tile's from the fifth).
+pass, the tile's from the sixth).
 
 Since the third pass the cluster's timing views and the tile's flow have
 changed (records tile_views_trials, tile_grt_pass4_trials and
@@ -87,30 +111,34 @@ rounds rerouted clock nets there, which read hold 174 ps short; the tile's
 repair after global routing keeps 25% of slew in hand; and the regs run now
 catches the cluster's seven surviving mutants.
 
+The table gives each target with its measured figure and the run behind it.
+"Previous RTL" marks a figure of the layouts built from the RTL before
+cf16c50, which the rebuild replaces.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 | bench `workload` |
-| Throughput, full SRAM budget early and late | 4.0 cycles per header | 7.19 (open, three attempts missed) | bench `budget`, bench_budget_outbox_window |
-| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
-| Core clock, tile | 850 MHz at SS with OCV, hold at FF | setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup +8.3 ps (u_cluster2/scan_out[1] to scan_out[20]) | tile_route_pass6, sign-off |
-| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (43,552 cells at synthesis, 48,092 routed) | cluster_n8_place, signoff_pass4 |
-| Instances of the top | about 12,000 | 34,302 leaf instances in the final netlist (audit) | tile_route_pass6 |
-| Cluster utilization | 54% at the start | 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
-| Top utilization | 52% at the start | 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass6 |
-| Top outline | about 1.3 to 1, long edge south | 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
-| Channels between clusters | at most 12 um | 12.0 um | scripts/check_floorplan.py |
-| SLVT share | at most 25% per level | 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass6) | scripts/slvt_share.py |
-| Approved list | no instance outside it | 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass6) | scripts/audit_cells.py |
-| Clock balance, tile against clusters | clusters' registers at the tile's mean | mean of all cluster registers +56.7 to +61.5 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.3 to +7.1 ps | scripts/clock_tree_report.py, tile_route_pass6 |
-| Port-register skew | within 58.8 ps of the mean at every corner | pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.6 ps, tile_route_pass6) | sign-off |
-| Slew | 320 ps | passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
-| IR drop | 0.8% cluster, 2.2% top, 3% together | 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
+| Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 (RTL at cf16c50) | bench `workload` |
+| Throughput, full SRAM budget early and late | 4.0 cycles per header | 4.00 (RTL at cf16c50; 7.19 before) | bench `budget`, bench_budget_fixed_latency |
+| Core clock, cluster | 850 MHz at SS with OCV, hold at FF | previous RTL: setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
+| Core clock, tile | 850 MHz at SS with OCV, hold at FF | previous RTL: setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup +8.3 ps (u_cluster2/scan_out[1] to scan_out[20]) | tile_route_pass6, sign-off |
+| Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (46,137 cells at synthesis at cf16c50; before it 43,552, and 48,092 routed) | cluster_n8_place, bench_budget_fixed_latency, signoff_pass4 |
+| Instances of the top | about 12,000 | previous RTL: 34,302 leaf instances in the final netlist (audit) | tile_route_pass6 |
+| Cluster utilization | 54% at the start | previous RTL: 53.9% placed, 58.4% routed | scripts/utilization.py, signoff_pass4 |
+| Top utilization | 52% at the start | previous RTL: 51.9% placed, 55.4% routed, of its own area | scripts/utilization.py, tile_route_pass6 |
+| Top outline | about 1.3 to 1, long edge south | previous RTL: 346.19 x 263.79 um (1.31 to 1) | signoff_pass2 |
+| Channels between clusters | at most 12 um | previous RTL: 12.0 um | scripts/check_floorplan.py |
+| SLVT share | at most 25% per level | previous RTL: 0% cluster (signoff_pass4), 1.4% tile (tile_route_pass6) | scripts/slvt_share.py |
+| Approved list | no instance outside it | previous RTL: 0 outside, both final netlists (cluster signoff_pass4, tile tile_route_pass6) | scripts/audit_cells.py |
+| Clock balance, tile against clusters | clusters' registers at the tile's mean | previous RTL: mean of all cluster registers +56.7 to +61.5 ps after the tile's mean at SS, the boundary registers (by the views' latency) +2.3 to +7.1 ps | scripts/clock_tree_report.py, tile_route_pass6 |
+| Port-register skew | within 58.8 ps of the mean at every corner | previous RTL: pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.6 ps, tile_route_pass6) | sign-off |
+| Slew | 320 ps | previous RTL: passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
+| IR drop | 0.8% cluster, 2.2% top, 3% together | previous RTL: 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
 | Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
 | Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
-| Scan shift, every chain | flush and random patterns through the final netlists | pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
-| Four-state reset | no control output unknown after reset | pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
-| Flat timing across the hierarchy | setup at SS, hold at FF | setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
-| Sign-off | SIGNOFF PASS at both levels | cluster SIGNOFF PASS (signoff_pass4); tile SIGNOFF OPEN (tile_route_pass6), 25 checks passed, open only on the budget run's checks; misses in signoff/pending | `signoff run` |
+| Scan shift, every chain | flush and random patterns through the final netlists | previous RTL: pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
+| Four-state reset | no control output unknown after reset | previous RTL: pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
+| Flat timing across the hierarchy | setup at SS, hold at FF | previous RTL: setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
+| Sign-off | SIGNOFF PASS at both levels | not yet run on the RTL of cf16c50 (rebuild under way); previous RTL: cluster SIGNOFF PASS (signoff_pass4), tile SIGNOFF OPEN (tile_route_pass6), open only on the budget run's checks | `signoff run` |
 
 ## Use
 
