@@ -305,10 +305,12 @@ def access_errors(mask=LOOKUP_MASK):
 # the last one wraps to step 0, so a check that runs past the slot's end would
 # mark the next packet as well.
 #
-# Memory PE 0 makes sixteen lookups from step 8, through a mask on its own data,
-# only to hold its port. The outbox reads the previous packet's rows in the
-# first steps of this slot, so its last row in memory PE 0 waits behind the
-# lookups, and the header must not leave before that row is read.
+# Memory PE 0 makes sixteen lookups from step 1, through a mask on its own
+# data, only to hold its port. The inbox's writes of the next header and the
+# outbox's reads of the previous packet's rows in memory PE 0 wait behind the
+# lookups until step 17 and later, so the reads land after the earliest time
+# at which the outbox may offer that packet, and the header must not leave
+# before its rows in memory PE 0 are read.
 #
 # Memory PEs 1 and 2 rewrite beats 1 and 2 of their slices from two chains. In
 # the first, PE 7 forms the ones' complement sum with an immediate, which
@@ -333,7 +335,7 @@ def long_slot():
     }
     routes = {0: MPE0, MPE0: 0, 7: MPE1, 4: 7, MPE1: 4, 3: MPE2, 2: 3, MPE2: 2}
     memory = {
-        0: Memory("lookup", start=8, count=16),
+        0: Memory("lookup", start=1, count=16),
         1: Memory("rmw", "header", start=1, count=4, first=4, rewrite=8),
         2: Memory("rmw", "header", start=1, count=4, first=8, rewrite=8),
         3: Memory("rmw", "header", start=0, count=1, first=3, rewrite=0),
