@@ -8,9 +8,10 @@ KEEP_DATES := $(shell python3 flow/common/keep_dates.py && echo done)
 # here rather than taken from the machine or the environment. signoff takes it
 # too, since it would otherwise use every core.
 FLOW_THREADS := 6
-# Detailed routing is most of a run and takes more threads; its result is
-# fixed at a fixed count as well.
-ROUTE_THREADS := 8
+# Detailed routing is most of a run and takes more threads, 14 on the
+# 15-core machine; its result is fixed at a fixed count as well. The fourth
+# pass routed the cluster on 8 threads in 3 h 30 min.
+ROUTE_THREADS := 14
 CELLS_DIR = build/cells
 CLUSTER_WORK = build/flow/cgra_cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/cgra_cluster/base

@@ -80,9 +80,40 @@ the bound of the release time below and 2 from its failure above.
 Figures at the commit
 ---------------------
 
-make coverage on a clean clone at cf16c50 (the tile's bench, coverage and
-mutants, then the cluster's with the budget run in its list): see the runs
-table, row bench_budget_fixed_latency. Synthesis of the cluster with this RTL
-(scratch copy, HEADER_AGE 22) gave 46,137 cells and 8,429 um2 against 43,548
-and 7,952 um2, with 9,211 flops against 8,089 (1,535 a chain in six chains,
-against the limit of 1,600).
+``make coverage`` on a clean clone of cf16c50 (6 jobs), with the budget run
+in both levels' lists::
+
+    cgra_tile     PASS  bench        16 of 16 items passed, 344 s
+                  PASS  coverage     4 of 4 items passed, 454 s
+                        lines 100 %, 941 of 941; branches 100 %, 378 of 378
+                  PASS  mutants      2 of 2 items passed, 764 s
+                        28 of 30 caught; control 20 of 20
+    cgra_cluster  PASS  bench        15 of 15 items passed, 334 s
+                  PASS  coverage     3 of 3 items passed, 333 s
+                        lines 100 %, 449 of 449; branches 100 %, 178 of 178
+                  PASS  mutants      2 of 2 items passed, 657 s
+                        29 of 30 caught (1 set aside by rule); control 20 of 20
+
+The twelve runs of the tile's bench took 36.3 s together. The budget run's
+trace of cluster 0 showed step 0 of every slot 27 cycles after its header's
+beat 0 at the pins, and ``hdr_out_valid`` rising at the pins 23 cycles after
+step L-1, one slot every 16 cycles.
+
+Survivors. The cluster's survivor (``cluster_outbox.sv``: the slice flags
+set instead of cleared when an entry takes a packet) offers a header at its
+earliest time whether or not its rows are in; the budget and workload runs
+read every row before that time. The ``regs`` run's 64-step slot now holds
+memory PE 0's port with sixteen lookups from step 1 (commit ef17a2d), so the
+reads of the packet before it land after that time. The tile's two
+survivors cannot be seen at the tile's ports: the clock gate of one outbox
+slice register that a reset does not open (the register is loaded again
+before any header that holds it is offered), and ``hdr_out_valid`` kept high
+while a header drains (the tile pulls a cluster at most once in 16 cycles).
+A check at the cluster's pins would catch the second, but the bench may not
+reach inside the design (sign-off's design check fails it), and the cluster
+has no bench of its own.
+
+Synthesis of the cluster with this RTL (scratch copy, HEADER_AGE 22) gave
+46,137 cells and 8,429 um2 against 43,548 and 7,952 um2, with 9,211 flops
+against 8,089 (six chains of 1,535 or fewer flops at the rebuild's
+placement, against the limit of 1,600).

@@ -220,3 +220,13 @@ abstract are estimates.
      - ECO routing 628 to 0 and 200 to 0; DRC and LVS clean (sign-off)
      - SIGNOFF OPEN: 25 passed, open only on the budget run's checks (bench, coverage, mutants, gatesim); IR drop 1.65%, clock slew 42.1 ps at TT; 34,302 leaf instances, 55.4% of the own area
      - tile_route_pass6.rst
+   * - bench_budget_fixed_latency
+     - cgra_tile and cgra_cluster RTL, two-header outbox with fixed slot start and offer times; scratch copies of 6e0ca34 for the range, make coverage on a clean clone of cf16c50, regs run at ef17a2d
+     - testbench, coverage and mutants at both levels; cluster synthesis and floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - budget 4.00 and workload 4.00 cycles per header, twelve runs in 36.3 s; tile coverage 100% of 941 lines and 378 branches, mutants 28/30 and 20/20; cluster coverage 100% of 449 lines and 178 branches, mutants 29/30 and 20/20 (cf16c50); cluster 46,137 cells at synthesis, die 134.352 x 129.060 um at 54%
+     - bench_budget_fixed_latency.rst

@@ -133,8 +133,8 @@ cf16c50, which the rebuild replaces.
 | Port-register skew | within 58.8 ps of the mean at every corner | previous RTL: pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.6 ps, tile_route_pass6) | sign-off |
 | Slew | 320 ps | previous RTL: passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
 | IR drop | 0.8% cluster, 2.2% top, 3% together | previous RTL: 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
-| Coverage | 90% of lines and branches | cluster 100% and 100% (signoff_pass4); tile 100% and 99.7% without the budget run | sign-off, coverage_without_budget |
-| Mutants | 26 of 30, 14 of 20 | cluster 30 of 30 and 20 of 20 (signoff_pass4, one more set aside by rule); tile 30/30 and 18/20 without the budget run | sign-off, mutants_cluster_regs, coverage_without_budget |
+| Coverage | 90% of lines and branches | tile 100% of 941 lines and 378 branches, cluster 100% of 449 and 178 (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 20 of 20, two survivors that the tile's ports cannot show (Open items); cluster 29 of 30 and 20 of 20, one set aside by rule (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
 | Scan shift, every chain | flush and random patterns through the final netlists | previous RTL: pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
 | Four-state reset | no control output unknown after reset | previous RTL: pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
 | Flat timing across the hierarchy | setup at SS, hold at FF | previous RTL: setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
@@ -150,7 +150,7 @@ asap7 platform, Yosys with read_slang, Verilator, OpenROAD, KLayout and the
 |---|---|
 | `make model` | Model self-test, then rewrites the vectors in tests/cases |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
-| `make coverage` | Bench and coverage at both levels, and the cluster's mutants |
+| `make coverage` | Bench, coverage and mutants at both levels |
 | `make check` | Both levels through global placement, the approved-list audit, the floorplan and scan check, early sign-off, and the bad cases of our own checks |
 | `make ci` | The test command: vectors up to date, `make coverage`, then `make check` |
 | `make signoff` | Both levels to GDS, `signoff run` at each (its figures written to runs/signoff.csv), and our own checks of the final layouts |
@@ -169,63 +169,50 @@ requires it to reject.
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure:
-the budget run at 7.19 cycles per header, which also stops the tile's
-coverage, mutants and gate-level budget checks (their figures without it
-are in the table). Nothing else is open at either level.
+signoff/pending is empty: on the RTL of cf16c50 every check that runs
+without a layout passes (bench, coverage and mutants at both levels). What
+is open is the layout of that RTL. Both levels are being rebuilt from it by
+`make signoff` (State), and until that run ends neither level is signed off
+on the current RTL; the gate-level runs, the layout checks and our own
+checks of the final layouts are all still to run on it. Any miss that the
+rebuild shows goes into signoff/pending with its figure.
 
-The tile's output setup to scan_out[20] (review finding F17) is closed by
-the sixth pass with 8.3 ps to spare in sign-off and 2.8 ps in our flat
-timing, so flat timing has little margin on that path. The routing ECO had
-read it as met because the SDC's flow branch gives the SRAM clock pins and the
-tile's `*_pin` port registers a hold uncertainty of their own, and OpenSTA
-then applies no setup uncertainty at those pins: setup into them, and every
-port budget that counts from such a register, was timed 35 ps looser in the
-flow than in sign-off (F18). The routing ECO of the tile now restores it;
-the flow's earlier stages at both levels, and the cluster's ECO, do not.
-Setting setup beside hold in the SDC's flow branch restarts both levels
-from synthesis and is left to their next rebuild. At global route the
-tile's budget reference was another register (u_dispatch/current_desc[14]),
-and why the path read +10.1 ps there was not read further.
+The tile's mutants check passes its bars (28 of 30, 20 of 20 in control
+logic) with two survivors, both in the cluster and neither visible at the
+tile's ports, so the bench, which may not reach inside the design, cannot
+catch them: a clock gate of one outbox slice register that a reset does not
+open (the slice is loaded again before a header that holds it is offered, so
+its reset value never leaves), and an outbox that keeps ``hdr_out_valid``
+high while its header drains (the tile pulls a cluster at most once in 16
+cycles, and the valid is right again within four). The second breaks the
+cluster's interface as the specification states it; a check at the
+cluster's own pins would need a bench of the cluster alone, which the
+project does not have.
 
-Our own flat timing reads that path about 6 ps worse than sign-off on the
-clusters' views (+2.8 against +8.3 ps on the sixth pass, -23.2 against
--17.5 ps on the fifth); on the fourth pass it read -0.3 ps there, and on
-the third, with the driving cell in the views, hold 3.6 ps short on 33
-paths out of u_cluster1 (runs/signoff_pass3.rst).
+On the layouts of the previous RTL the tile's tightest paths had a few ps
+to spare (setup +4.7 ps on the m_axis_tready budget path, output setup
++8.3 ps to scan_out[20], hold +4.0 ps), and our own flat timing read the
+scan_out[20] path about 6 ps worse than sign-off on the clusters' views
+(+2.8 against +8.3 ps on the sixth pass, -23.2 against -17.5 ps on the
+fifth). The SDC's flow branch had timed setup into the SRAMs and the
+`*_pin` port registers without the clocks' setup uncertainty (review
+finding F18); the sixth pass's routing ECO restored it at the tile alone,
+and from cf16c50 the SDC sets it at both levels, so the rebuild's repairs
+see it from synthesis on. On a path of the m_axis_tready kind at global
+route a hold buffer that hold did not need took 118 ps of setup (record
+tile_route_pass5); the flow does not take such buffers out.
 
 The fourth pass's tile, at global route, had left the wires from the north
 edge's scan ports to the two south clusters unbuffered over about 245 um of
-spine (u_cluster2/scan_in[5] at 433 ps of slew, against 250 ps in the views
-and 320 ps in the specification), since the tree step's setup repair took
-out the buffers that placement had put near the gap between the cluster
-rows (record signoff_pass4, review finding F14). The tile's detail-placement
-hook now sizes those buffers to BUFx12f and keeps them with dont-touch, or
-adds one in the gap; at global route that pin reads 75.1 ps and setup +35.2
-ps in sign-off's terms, and on the routed layout sign-off's slack and slew
-checks pass (record tile_route_pass4).
+spine (record signoff_pass4, review finding F14). The tile's detail-placement
+hook sizes those buffers to BUFx12f and keeps them with dont-touch, or adds
+one in the gap (record tile_route_pass4).
 
-The seven mutants that survived the cluster's check on the third pass are
-now caught by the regs run (30 of 30 and 20 of 20, record
-mutants_cluster_regs). One of them (the outbox's slice flag) is caught by two
-headers only, so a change of the RTL's timing could hide it again.
-
-The next steps: set setup uncertainty beside hold at the SRAM and `*_pin`
-clock pins in the SDC's flow branch (F18), which restarts both levels from
-synthesis (`make signoff`, more than ten hours by the step times of
-signoff_pass4 and tile_route_pass5), and with it
-take the ECO's first part out of flow/cgra_tile/eco_timing.tcl; the
-margins on the tile's tightest paths are few ps (setup +4.7 ps on the
-m_axis_tready budget path, output setup +8.3 ps, hold +4.0 ps). On a path
-of the m_axis_tready kind at global route a hold buffer that hold did not
-need took 118 ps of setup (record tile_route_pass5); the flow did not take
-it out, and it is still in the sixth pass's netlist. In this build area the
-cluster's ECO digest counts its settings since the fifth pass, so the next
-`cluster-final` here reruns its fill step once. A change to the tile's
-floorplan or placement restarts the tile from that stage and leaves the
-cluster as it is. In a new build area the cluster's fill step starts with
-an empty list of nets to route again, and may stop on the same two pins
-before it passes, about 50 minutes each.
+The cluster's fill step, with the repair on the routed database, stopped
+twice on a pin without an access point on the fourth pass (DRT-1231);
+flow/common/finish.sh then routes that net again from the start, about 50
+minutes a time. In a new build area it starts with an empty list of such
+nets again.
 
 The early views that flow/cgra_tile/cluster_views.sh makes before the
 cluster is routed carry no boundary latencies, so the tile's tree stops on
@@ -245,9 +232,8 @@ again with that pin's net routed from the start. Any other hook script that
 changes does not rerun its stage, since the flow's make does not see it:
 clean that stage's results by hand.
 
-The cluster's bench list takes every run of the tile's bench except `budget`,
-so that its mutants can run. The budget run stays in the tile's list as a
-listed miss.
+The cluster's bench list takes every run of the tile's bench, the budget run
+included.
 
 The `cells` figure of the locked limits is 50,000 for the cluster and 24,000
 for the top, twice the requirements' estimates of 25,000 and 12,000. The
