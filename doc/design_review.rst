@@ -372,14 +372,11 @@ Further findings
        reference was u_egress/data_pin[32], and the path to scan_out[20]
        read +16.1 ps there against -17.5 ps in sign-off.
      - medium
-     - The tile's routing ECO gives those pins the clocks' setup
-       uncertainty, read from the SDC (flow/cgra_tile/eco_timing.tcl), so
-       that its repair reads setup as sign-off does. The SDC's flow branch
-       itself still sets hold alone: setting setup there as well restarts
-       both levels from synthesis, and is left to their next rebuild.
-       Sign-off reads no flow branch and is not affected.
+     - The sixth pass's routing ECO gave those pins the clocks' setup
+       uncertainty at the tile. From commit cf16c50 the SDC's flow branch
+       sets it beside the hold uncertainty at both levels, and the ECO no
+       longer does. Sign-off reads no flow branch and is not affected.
      - Probes of tile_route_pass6 on the fifth pass's routed layout: a
        path into a header SRAM read 534.7 ps of slack without the
-       uncertainty and 499.7 ps with it. Open for the flow ahead of the
-       tile's routing ECO, and for the cluster's flow, whose sign-off
-       passes (setup +46.3 ps, signoff_pass4).
+       uncertainty and 499.7 ps with it. The rebuild of both levels from
+       cf16c50 runs with the SDC's setting; open until its sign-off.

@@ -319,7 +319,7 @@ A pull is ``hdr_out_ready`` high for one cycle. If the pin shows the pull in
 cycle t, the cluster drives beats 0, 1, 2 and 3 on ``hdr_out_data`` in cycles
 t+2, t+3, t+4 and t+5, with ``hdr_out_meta`` constant from t+2 to t+5.
 ``hdr_out_valid`` is low from t+2 until the next header is offered.
-A pull while no header waits is ignored. The tile pulls a cluster only when it
+A pull while no header is offered is ignored. The tile pulls a cluster only when it
 has reserved four beats of room, and never twice in eight cycles.
 
 Configuration. A request is ``cfg_valid`` high for one cycle with ``cfg_write``,

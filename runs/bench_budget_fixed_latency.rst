@@ -102,9 +102,17 @@ step L-1, one slot every 16 cycles.
 Survivors. The cluster's survivor (``cluster_outbox.sv``: the slice flags
 set instead of cleared when an entry takes a packet) offers a header at its
 earliest time whether or not its rows are in; the budget and workload runs
-read every row before that time. The ``regs`` run's 64-step slot now holds
-memory PE 0's port with sixteen lookups from step 1 (commit ef17a2d), so the
-reads of the packet before it land after that time. The tile's two
+read every row before that time. The ``regs`` run's 64-step slot then held
+memory PE 0's port with sixteen lookups from step 1 (commit ef17a2d, eight
+before), so that the reads of the packet before it come after that time;
+the mutant still survived (``signoff run signoff/cgra_cluster.toml --only
+lock,design,bench,coverage,mutants`` on a clone of ef17a2d, the same draw:
+29 of 30, 20 of 20, coverage 100% of 449 lines and 178 branches). By the
+cycle counts, the reads then land at about steps 23 to 26, and the pull that
+follows the offer reaches the cluster about four cycles after it, so the
+drain, which sends row j in the j-th cycle after the pull, still finds every
+row loaded. A stream holds a port for at most 16 steps, so no program within
+the rules delays the reads further, and the survivor stays listed. The tile's two
 survivors cannot be seen at the tile's ports: the clock gate of one outbox
 slice register that a reset does not open (the register is loaded again
 before any header that holds it is offered), and ``hdr_out_valid`` kept high

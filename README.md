@@ -134,7 +134,7 @@ cf16c50, which the rebuild replaces.
 | Slew | 320 ps | previous RTL: passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
 | IR drop | 0.8% cluster, 2.2% top, 3% together | previous RTL: 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
 | Coverage | 90% of lines and branches | tile 100% of 941 lines and 378 branches, cluster 100% of 449 and 178 (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 20 of 20, two survivors that the tile's ports cannot show (Open items); cluster 29 of 30 and 20 of 20, one set aside by rule (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 20 of 20, two survivors that the tile's ports cannot show (Open items); cluster 29 of 30 and 20 of 20, one survivor listed and one set aside by rule (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
 | Scan shift, every chain | flush and random patterns through the final netlists | previous RTL: pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
 | Four-state reset | no control output unknown after reset | previous RTL: pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
 | Flat timing across the hierarchy | setup at SS, hold at FF | previous RTL: setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
@@ -187,7 +187,14 @@ high while its header drains (the tile pulls a cluster at most once in 16
 cycles, and the valid is right again within four). The second breaks the
 cluster's interface as the specification states it; a check at the
 cluster's own pins would need a bench of the cluster alone, which the
-project does not have.
+project does not have. The cluster's check (29 of 30, 20 of 20) leaves one
+survivor, outbox slice flags that an entry's take sets instead of clearing,
+so that a header is offered at its earliest time whether or not its rows
+are in. The regs run's 64-step slot holds a memory PE's port with lookups
+from step 1 so that the rows come late, and the survivor still stands: by
+the cycle counts the drain, which sends a row a cycle after the one before,
+still finds each row loaded, and no program within the rules holds a port
+longer (record bench_budget_fixed_latency).
 
 On the layouts of the previous RTL the tile's tightest paths had a few ps
 to spare (setup +4.7 ps on the m_axis_tready budget path, output setup
