@@ -273,16 +273,22 @@ was 130.194 x 125.280 um (16,311 um2).
 
 The tile places the four clusters in two columns with a 12 um channel in each
 column, and sizes the spine between the columns for its own cells (12,238 um2
-with ABC's buffers), their scan growth (504 um2) and taps (about 454 um2) at
-52% beside the five SRAMs. The spine comes out 84.73 um wide, and the die
-346.19 x 263.79 um (91,323 um2), 1.31 to 1 with the long edge south.
+with ABC's buffers), their scan growth (504 um2) and taps (about 496 um2) at
+52% beside the five SRAMs. Around the clusters of cf16c50 the spine comes out
+82.35 um wide, and the die 352.13 x 271.35 um (95,550 um2), 1.30 to 1 with
+the long edge south (floorplan log of CI's ``make check`` on a clean clone of
+9380738); the channel in each column is 11.964 um. Before the change the
+spine was 84.73 um and the die 346.19 x 263.79 um (91,323 um2).
 
 =======  ==================  ==========  ==============  =========
 Level    Die (um)            Area (um2)  Utilization     Placed at
 =======  ==================  ==========  ==============  =========
-Cluster  130.194 x 125.280   16,311      54%             53.9%
-Tile     346.19 x 263.79     91,323      52% (own area)  51.6%
+Cluster  134.352 x 129.060   17,340      54%             54.1%
+Tile     352.13 x 271.35     95,550      52% (own area)  51.7%
 =======  ==================  ==========  ==============  =========
+
+The placed figures are those of CI's ``make check`` on a clean clone of
+9380738 (run place_fixed_latency).
 
 Power
 -----

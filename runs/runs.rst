@@ -230,3 +230,13 @@ abstract are estimates.
      - n/a
      - budget 4.00 and workload 4.00 cycles per header, twelve runs in 36.3 s; tile coverage 100% of 941 lines and 378 branches, mutants 28/30 and 20/20; cluster coverage 100% of 449 lines and 178 branches, mutants 29/30 and 20/20 (cf16c50); cluster 46,137 cells at synthesis, die 134.352 x 129.060 um at 54%
      - bench_budget_fixed_latency.rst
+   * - place_fixed_latency
+     - both levels, RTL of cf16c50, CI (.ci/run) on a clean clone of 9380738, beside the rebuild's routing; placed timing by make cluster-report and tile-report in that clone
+     - global and detailed placement (make check), the tile on early cluster views; CI passed in 3,604 s
+     - cluster +44.7 (scan_en into an outbox slice); tile -28.4 (u_cluster2 to scan_out[24], early views, ideal clocks), shift +824.2
+     - cluster 0, tile -28.4
+     - cluster -20.8, tile -14.4 (before the tree's repair)
+     - not run
+     - not routed
+     - cluster 45,160 cells, die 134.352 x 129.060 um, 54.1%, six chains of at most 1,535 flops; tile die 352.13 x 271.35 um (1.30 to 1), 51.7% of its own area
+     - this table
