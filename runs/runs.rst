@@ -240,3 +240,13 @@ abstract are estimates.
      - not routed
      - cluster 45,160 cells, die 134.352 x 129.060 um, 54.1%, six chains of at most 1,535 flops; tile die 352.13 x 271.35 um (1.30 to 1), 51.7% of its own area
      - this table
+   * - signoff_pass7
+     - both levels, make signoff on a clean clone of cf16c50 in a new build area, restarted at d87c3d6 after global route; flow 6 threads, detailed routing 14 (8 before)
+     - cluster: synthesis to detailed routing, then the routing ECO (running when recorded); tile not started
+     - cluster +10.5 after the tree, +11.3 at global route (flow, 10 ps margin), +27.2 routed before the ECO
+     - cluster 0 routed before the ECO
+     - cluster +1.9 after the tree, +4.0 at global route (988 hold buffers), -0.7 routed before the ECO (1 endpoint; 254 hold buffers in its first round)
+     - cluster 0 after three extra rounds
+     - cluster router 24,669 to 0 in 1 h 51 min (5,183, 4,489 and 193 after rounds 1 to 3)
+     - cluster 45,160 cells placed, 54.1%, six chains of at most 1,535 flops; 30 slew misses routed before the ECO
+     - README (State)

@@ -34,13 +34,21 @@ beside the hold uncertainty at the SRAM and `*_pin` clock pins in the SDC's
 flow branch (F18), so the tile's routing ECO no longer sets it, and
 signoff/pending is empty.
 
-Both levels are rebuilt from that commit by one `make signoff` on a clean
-clone in a new build area, started at 04:29 UTC on 2026-12-28; the cluster's
-new floorplan is 134.352 x 129.060 um at 54% (doc/plan.rst, Outline and RTL
-freeze). It had not finished when these figures were written, so **neither
-level is signed off on the current RTL**. Every layout, timing, power and
-sign-off figure below is of the layouts built from the RTL before cf16c50,
-and the rows of the table say so.
+Both levels are rebuilt from that commit by `make signoff` on a clean clone
+in a new build area (run signoff_pass7), started at 04:29 UTC on 2026-12-28
+and started again at commit d87c3d6 once the cluster's global route had
+ended, so that detailed routing takes 14 threads. The cluster's new floorplan
+is 134.352 x 129.060 um at 54% (doc/plan.rst, Outline and RTL freeze); it
+placed at 54.1% with six chains of at most 1,535 flops, read setup +10.5 ps
+and hold +1.9 ps after the tree and +11.3 and +4.0 ps at global route (988
+hold buffers there, no overflow after three extra rounds), and routed with no
+violation in 1 h 51 min (24,669, 5,183, 4,489 and 193 after the first four
+rounds). On the routed layout the routing ECO read setup +27.2 ps and hold
+-0.7 ps (one endpoint) and 30 slew misses before its repair, and was adding
+254 hold buffers when these figures were written. The run had not ended, so
+**neither level is signed off on the current RTL**; the tile has not started.
+Every layout, timing, power and sign-off figure below is of the layouts built
+from the RTL before cf16c50, and the rows of the table say so.
 
 ### Layouts of the RTL before cf16c50
 
