@@ -63,15 +63,26 @@ foreach inst [$block getInsts] {
 }
 puts "eco_edits: $parted MAJIxp5 and NAND5xp2 pairs parted"
 
-# Three runs of the step stopped in the router's third iteration on a pin
-# without an access point, u_out_meta.q[9] SI (DRT-1231), whose net the
-# repair had not touched; a trial that routed that net again as well got
-# past it (runs/route_eco_trials.rst). The step would find the pin itself
-# after a stop, but each stop costs the router's first passes again.
-set inst [$block findInst {u_out_meta.q\[9\]$_SDFF_PN0_}]
-if {$inst eq "NULL"} {
-  error "eco_edits: the cluster has no instance u_out_meta.q\[9\]\$_SDFF_PN0_"
+# Runs of the step stopped in the router on pins without an access point
+# (DRT-1231) whose nets the repair had not touched: u_out_meta.q[9] SI in
+# three runs on the RTL before commit cf16c50, and the SI pin of memory PE 2's
+# u_port_data.q[61] on the layout of that commit (run signoff_pass8). A trial
+# that routed such a net again from the start got past it
+# (runs/route_eco_trials.rst). The step would find the pin itself after a
+# stop, but each stop costs the router's first passes again. Each name is
+# looked up with its brackets escaped, then plain.
+foreach name {
+  {u_out_meta.q\[9\]$_SDFF_PN0_}
+  {g_mpe\[2\].u_pe/u_port_data.q\[61\]$_SDFF_PP0_}
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_edits: the cluster has no instance $name"
+  }
+  set net [[$inst findITerm SI] getNet]
+  lappend ::eco_nets [$net getName]
+  puts "eco_edits: net [$net getName] of [$inst getName] SI routed again"
 }
-set net [[$inst findITerm SI] getNet]
-lappend ::eco_nets [$net getName]
-puts "eco_edits: net [$net getName] of u_out_meta.q\[9\] SI routed again"
