@@ -227,6 +227,60 @@
     apb_check(16'h0004, value, 32'hFFFF_FFFF, "SCRATCH after a core reset");
   endtask
 
+  // Minimum core resets stepped over a flow-state read with no traffic. The
+  // row is kept through the reset and holds non-zero halves, so a read that
+  // completes without pslverr must return them.
+  localparam int ROW_READ_CUTS = 32;
+  localparam real ROW_READ_STEP_NS = 2.5;
+
+  task automatic core_reset_in_row_read();
+    logic [31:0] rdata;
+    bit err;
+    int cls;
+    int started;
+    int cluster;
+    int m;
+    int row;
+    int half;
+    int refused;
+    real offset;
+    logic [63:0] value;
+    cluster = seed % 4;
+    m = free_row_m[0];
+    row = free_row_r[0];
+    value = {32'h1234_5678 ^ 32'(seed), 32'hAAAA_5555};
+    wait_core_calm();
+    write_row(cluster, m, row, value);
+    apb_check(cluster_address(cluster, flow_word(m, row, 0)), value[31:0], 32'hFFFF_FFFF, "flow-state half 0 before the cut reads");
+    $display("BENCH core_reset: a normal row read completes after %0d APB cycles", last_edges);
+
+    refused = 0;
+    for (int i = 0; i < ROW_READ_CUTS; i++) begin
+      half = i % 2;
+      offset = ROW_READ_STEP_NS * i + $urandom_range(0, 24) / 10.0;
+      wait_core_calm();
+      started = apb_started;
+      fork
+        apb_xfer(1'b0, cluster_address(cluster, flow_word(m, row, half)), '0, rdata, err, cls);
+        begin
+          wait (apb_started != started);
+          #(offset);
+          core_pulse(CORE_RESET_MIN_NS);
+        end
+      join
+      if (err)
+        refused++;
+      else if (rdata != value[32*half +: 32])
+        report_limited("row_read_cut", $sformatf("flow-state read of %h with rst_n falling %0.2f ns after its setup completed without pslverr and read %h; the row holds %h",
+                                                 cluster_address(cluster, flow_word(m, row, half)), offset, rdata, value[32*half +: 32]));
+    end
+    $display("BENCH core_reset: %0d core resets across a flow-state read, %0d of them ended with pslverr", ROW_READ_CUTS, refused);
+
+    wait_core_calm();
+    apb_check(cluster_address(cluster, flow_word(m, row, 0)), value[31:0], 32'hFFFF_FFFF, "flow-state half 0 after core resets");
+    apb_check(cluster_address(cluster, flow_word(m, row, 1)), value[63:32], 32'hFFFF_FFFF, "flow-state half 1 after core resets");
+  endtask
+
   task automatic test_core_reset();
     int kinds [2];
     int edges;
@@ -234,7 +288,7 @@
     real offset;
     bit traffic_wait;
     load_case("reset");
-    time_limit_ns = 200000.0 + 400.0 * cfg_count + 40.0 * in_count + 400.0 * rd_count;
+    time_limit_ns = 220000.0 + 400.0 * cfg_count + 40.0 * in_count + 400.0 * rd_count;
     sink_percent = 85;
     sink_mode = SINK_RANDOM;
 
@@ -285,6 +339,7 @@
 
     // the pass-through traffic drains, then a last reset and the case
     stop_pass_traffic();
+    core_reset_in_row_read();
     #(APB_PERIOD_NS * $urandom_range(1, 99) / 100.0);
     core_pulse(CORE_RESET_MIN_NS);
     after_core_release(1'b0, $urandom_range(FIRST_STATUS, FIRST_ROW_READ));
@@ -385,6 +440,87 @@
     apb_write(16'h0004, $urandom);
   endtask
 
+  // The APB reset falls while a flow-state write of half 1 is in flight, and
+  // the next read is set up on the first apb_clk edge after the fall. It must
+  // wait for the APB logic to leave reset and return its own register.
+  task automatic read_set_up_in_reset(input int index, input int k, input real offset_ns);
+    logic [31:0] rdata;
+    bit err;
+    int cls;
+    int started;
+    int cluster;
+    int m;
+    int row;
+    int target;
+    bit setup_low;
+    logic [63:0] value;
+    logic [15:0] address;
+    logic [31:0] expected;
+    cluster = index % 4;
+    m = 2;
+    row = 40 + index % 8;
+    value = row_pattern(cluster, m, row, index);
+    target = (index + 1 + k) % 4;
+    if (index % 5 == 4) begin
+      address = 16'h0000;
+      expected = ID_VALUE;
+    end else begin
+      address = cluster_address(target, 222);
+      expected = ctx_shadow[target][222];
+    end
+
+    apb_write(cluster_address(cluster, flow_word(m, row, 0)), value[31:0]);
+    started = apb_started;
+    fork
+      apb_xfer(1'b1, cluster_address(cluster, flow_word(m, row, 1)), value[63:32], rdata, err, cls);
+      begin
+        wait (apb_started != started);
+        repeat (k) @(posedge apb_clk);
+        #(offset_ns);
+        apb_rst_n = 1'b0;
+        fork
+          begin
+            #(APB_RESET_MIN_NS);
+            apb_rst_n = 1'b1;
+          end
+        join_none
+      end
+    join
+    fs_row_known[cluster][m][row] = 1'b0;
+
+    // a cut write ends its own transfer on the first edge after the fall, so the read starts there
+    started = apb_started;
+    fork
+      apb_xfer(1'b0, address, '0, rdata, err, cls);
+      begin
+        wait (apb_started != started);
+        setup_low = !apb_rst_n;
+      end
+    join
+    if (!setup_low)
+      report_error("the read meant for the APB reset was set up after apb_rst_n rose");
+    if (since_apb_rise < 3)
+      report_limited("reset_read_early", $sformatf("read of %h set up during the APB reset completed %0d apb_clk edges after apb_rst_n rose, while the APB logic is still in reset (prdata %h pslverr %b)",
+                                                   address, since_apb_rise, rdata, err));
+    if (err || rdata != expected)
+      report_limited("reset_read_data", $sformatf("read of %h set up during the APB reset returned %h with pslverr %b; the register holds %h (write cut %0d cycles + %0.1f ns after its setup)",
+                                                  address, rdata, err, expected, k, offset_ns));
+    wait_core_calm();
+  endtask
+
+  // Without traffic a flow-state write is served at once, so the falls step
+  // across its whole wait for the acknowledge: 2 to 6 cycles after the setup
+  // and six offsets within each cycle.
+  localparam int RESET_READS = 30;
+
+  task automatic reads_set_up_in_reset();
+    for (int c = 0; c < 4; c++)
+      apb_write(cluster_address(c, 222), 32'h0000_0101 + 32'(c * 70));
+    for (int i = 0; i < RESET_READS; i++)
+      read_set_up_in_reset(i, 2 + i % 5, 0.25 + 1.5 * (i / 5) + $urandom_range(0, 14) / 10.0);
+    $display("BENCH apb_reset: %0d reads set up during an APB reset that cut a flow-state write", RESET_READS);
+  endtask
+
   task automatic test_apb_reset();
     int edges;
     int kind;
@@ -392,7 +528,7 @@
     int passes;
     int count;
     load_case("workload");
-    time_limit_ns = 100000.0 + 400.0 * cfg_count + 40.0 * in_count + 400.0 * rd_count;
+    time_limit_ns = 110000.0 + 400.0 * cfg_count + 40.0 * in_count + 400.0 * rd_count;
     bring_up(25.0, 40.0);
     configure_case();
     init_free_rows(3);
@@ -437,6 +573,8 @@
     if (ingress_sent != in_count)
       report_error($sformatf("%0d of %0d input beats were taken", ingress_sent, in_count));
     finish_case();
+
+    reads_set_up_in_reset();
   endtask
 
   // both resets together

@@ -135,9 +135,105 @@
     sink_mode = SINK_DROPS;
   endtask
 
+  // well-formed pass-through headers
+  task automatic make_pass_headers(input int count);
+    for (int i = 0; i < 4 * count; i++)
+      in_mem[i] = {3'b000, i % 4 == 3, 8'($urandom), {8{$urandom}}};
+  endtask
+
+  task automatic start_pass_headers(input int count);
+    make_pass_headers(count);
+    expect_mode = EXPECT_PASS;
+    start_ingress(0, 4 * count, ING_ALWAYS);
+  endtask
+
+  // egress rate from a marked header to the last one
+  longint mark_headers = 0;
+  longint mark_cycle = 0;
+
+  function automatic void mark_egress();
+    mark_headers = headers_out;
+    mark_cycle = last_last_cycle;
+  endfunction
+
+  function automatic real rate_since_mark();
+    if (headers_out <= mark_headers)
+      return 0.0;
+    return real'(last_last_cycle - mark_cycle) / real'(headers_out - mark_headers);
+  endfunction
+
+  task automatic wait_buffer_full();
+    while (!ingress_done && (s_axis_tready || headers_started < BUFFER_HEADERS))
+      @(posedge clk);
+  endtask
+
+  localparam int REFILL_HEADERS = 320;
+  localparam int SETTLE_HEADERS = 64;
+  localparam int SLOT_HEADERS = 320;
+  localparam int MIN_TAIL = 100;
+
+  // The source never pauses and the egress is held from the start until well
+  // after s_axis_tready has fallen. The tile must be back at line rate once
+  // SETTLE_HEADERS have left after the egress opens.
+  task automatic refill_rate();
+    int hold;
+    real figure;
+    sink_mode = SINK_HOLD;
+    wait_core_calm();
+    core_pulse(CORE_RESET_MIN_NS);
+    wait_sweep();
+
+    start_pass_headers(REFILL_HEADERS);
+    wait_buffer_full();
+    hold = $urandom_range(500, 1000);
+    repeat (hold) @(posedge clk);
+    sink_mode = SINK_ALWAYS;
+    wait_headers_out(SETTLE_HEADERS, 40000);
+    mark_egress();
+    wait_egress_done(12 * 4 * REFILL_HEADERS + 20000, "pass-through headers after an egress hold");
+
+    figure = rate_since_mark();
+    $display("BENCH stalls: egress held %0d cycles after s_axis_tready fell, then %0.3f cycles per header over %0d headers",
+             hold, figure, headers_out - mark_headers);
+    if (headers_out - mark_headers < MIN_TAIL)
+      report_error($sformatf("only %0d headers left after the egress hold settled; the rate needs %0d",
+                             headers_out - mark_headers, MIN_TAIL));
+    else if (figure > 4.004)
+      report_error($sformatf("after a full header buffer and an egress hold of %0d cycles the tile stays at %0.3f cycles per header with the egress open; line rate is 4.00",
+                             hold, figure));
+    check_tile_counters();
+  endtask
+
+  // Context 0 at slot length L, a source that never pauses and an egress that
+  // is always ready. The clusters set the pace, one header every L/4 cycles.
+  // The rate is taken over a multiple of four headers from just after the
+  // header buffer has filled, so that every cluster runs the same number of slots.
+  task automatic slot_rate(input int length);
+    real figure;
+    longint start;
+    apb_write(broadcast_address(30), 32'(length - 1));
+    sink_mode = SINK_ALWAYS;
+    start_pass_headers(SLOT_HEADERS);
+    wait_buffer_full();
+    start = 4 * ((headers_out + 3) / 4) + 16;
+    wait_headers_out(start, 40000);
+    mark_egress();
+    wait_egress_done(12 * 4 * SLOT_HEADERS + 20000, $sformatf("pass-through headers at L = %0d", length));
+
+    figure = rate_since_mark();
+    $display("BENCH stalls: context 0 at L = %0d, %0.3f cycles per header over %0d headers",
+             length, figure, headers_out - mark_headers);
+    if (headers_out - mark_headers < MIN_TAIL)
+      report_error($sformatf("only %0d headers left at L = %0d after the header buffer filled; the rate needs %0d",
+                             headers_out - mark_headers, length, MIN_TAIL));
+    else if (figure > length / 4.0 + 0.004)
+      report_error($sformatf("at L = %0d with a source that never pauses the tile runs at %0.3f cycles per header; the clusters allow %0.2f",
+                             length, figure, length / 4.0));
+  endtask
+
   task automatic test_stalls();
     load_case("stalls");
-    time_limit_ns = 60000.0 + 400.0 * cfg_count + 60.0 * in_count + 400.0 * rd_count;
+    time_limit_ns = 100000.0 + 400.0 * cfg_count + 60.0 * in_count + 400.0 * rd_count;
     bring_up(25.0, 40.0);
     configure_case();
     ingress_sent = 0;
@@ -153,6 +249,17 @@
     $display("BENCH stalls: one-cycle drops before beats 0..3: %0d %0d %0d %0d, s_axis_tready low for %0d cycles, up to %0d headers inside",
              drop_cover[0], drop_cover[1], drop_cover[2], drop_cover[3], tready_low_cycles, occupancy_peak);
     finish_case();
+
+    // pass-through rates after a core reset: a full buffer, then long slots
+    refill_rate();
+    if (seed % 2 == 1) begin
+      slot_rate(24);
+      slot_rate(20);
+    end else begin
+      slot_rate(21);
+      slot_rate(26);
+    end
+    check_tile_counters();
   endtask
 
   // malformed headers and misses
