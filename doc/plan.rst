@@ -31,6 +31,18 @@ window. This is why the lookup has to be finished, and the dispatch decision
 made, in the cycle in which beat 3 of packet n enters the bank's write
 register.
 
+The same alternation must hold when the buffer is full and the ingress only
+refills it as dispatch empties it. Framing counts a header as waiting until
+dispatch has read its beat 2, and starts a new header only while fewer than 16
+wait. Dispatch reads packet n's beat 2 in cycle r, so framing starts packet
+n + 16 in cycle r + 1 and writes it to bank n mod 2 in cycles r + 2 to r + 5,
+just after packet n's last read, while dispatch reads packet n + 1 from the
+other bank. A refused read moves the next release and with it the next
+writes, so the two units fall back into step by themselves. A header counted
+out at dispatch's start instead would put the refill's writes two cycles into
+packet n's reads, over two cycles of each bank, and lock the two units at eight
+cycles per header.
+
 Timing at line rate, in cycles from beat 0 of packet n on the ``s_axis``
 pins (cycle 0). An SRAM cycle is the cycle in which the macro's input
 registers hold the access.

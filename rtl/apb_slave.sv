@@ -5,6 +5,10 @@
 // acknowledge, taking the read data that the core side holds while the
 // acknowledge is high, and then drops the request. When the core is seen in
 // reset, a waiting access ends with PSLVERR and a new one is refused at once.
+// An access is abandoned without an answer once psel falls before it
+// completes, so the slave never completes into an access other than the one
+// it took: the master drops psel at an APB reset, which reaches this logic
+// only a few cycles after the pin.
 module apb_slave
   import cgra_pkg::*;
 (
@@ -135,7 +139,9 @@ module apb_slave
         end
 
         LOCAL: begin
-          if (apb_penable) begin
+          if (!apb_psel) begin
+            state <= IDLE;
+          end else if (apb_penable) begin
             state <= DONE;
             apb_pready <= 1'b1;
             error <= refuse;
@@ -149,7 +155,10 @@ module apb_slave
         end
 
         WAIT: begin
-          if (acknowledge_seen || !running_seen) begin
+          if (!apb_psel) begin
+            state <= IDLE;
+            request <= 1'b0;
+          end else if (acknowledge_seen || !running_seen) begin
             state <= DONE;
             request <= 1'b0;
             apb_pready <= 1'b1;
@@ -170,9 +179,7 @@ module apb_slave
     end
   end
 
-  // The APB reset takes effect a few cycles after the pin falls, and in that
-  // time the slave can still finish a transfer that the master has dropped.
-  // Data and error therefore show only in an access cycle.
+  // Data and error show only in an access cycle.
   assign apb_prdata = (apb_psel && apb_penable) ? read_data : '0;
   assign apb_pslverr = apb_psel && apb_penable && error;
 

@@ -6,7 +6,9 @@
 // served late. The access goes to its target and the acknowledge rises with
 // the response only when the target has answered; a request that drops
 // before then (an APB reset) is finished without an acknowledge and its data
-// is dropped. The acknowledge falls once the request is seen low.
+// is dropped. The acknowledge falls once the request is seen low. The response
+// has no reset: a core reset can clear the acknowledge after the APB side has
+// caught it, and the APB side then still takes the response that belongs to it.
 module cfg_bus
   import cgra_pkg::*;
 (
@@ -145,7 +147,6 @@ module cfg_bus
       write <= 1'b0;
       wdata <= '0;
       acknowledge <= 1'b0;
-      response_data <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -169,7 +170,6 @@ module cfg_bus
           end else if (finish) begin
             state <= ACK;
             acknowledge <= 1'b1;
-            response_data <= finish_data;
           end else begin
             state <= WAIT;
           end
@@ -182,6 +182,14 @@ module cfg_bus
           end
         end
       endcase
+    end
+  end
+
+  // The response is loaded with the acknowledge and held until the next
+  // access finishes, through a core reset as well.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == ISSUE || state == WAIT) && finish && !dropped) begin
+      response_data <= finish_data;
     end
   end
 

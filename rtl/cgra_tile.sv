@@ -114,7 +114,7 @@ module cgra_tile
 
   // ingress
   logic                   table_ready;
-  logic                   dispatch_start;
+  logic                   release_header;
   logic                   frame_valid;
   logic [1:0]             frame_beat;
   logic [PACKET_BITS-1:0] frame_packet;
@@ -133,7 +133,7 @@ module cgra_tile
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tready   (s_axis_tready),
-    .dispatch_start  (dispatch_start),
+    .release_header  (release_header),
     .frame_valid     (frame_valid),
     .frame_beat      (frame_beat),
     .frame_packet    (frame_packet),
@@ -224,7 +224,7 @@ module cgra_tile
     .scan_en       (scan_en),
     .push          (header_framed),
     .push_desc     (push_desc),
-    .start         (dispatch_start),
+    .release_header (release_header),
     .read_valid    (read_valid),
     .read_bank     (read_bank),
     .read_row      (read_row),

@@ -18,7 +18,7 @@ module dispatch
   // descriptor of a header whose beat 3 is in the frame register
   input  logic                          push,
   input  logic [DESC_BITS-1:0]          push_desc,
-  output logic                          start,
+  output logic                          release_header,
 
   // header buffer read
   output logic                          read_valid,
@@ -42,6 +42,7 @@ module dispatch
   logic [QUEUE_BITS-1:0]   queue_read;
   logic [QUEUE_BITS:0]     queue_count;
   logic [MAX_WAITING-1:0]  row_gated_clk;
+  logic                    start;
 
   for (genvar row = 0; row < MAX_WAITING; row++) begin : g_queue_row
     clock_gate u_row_gate (
@@ -122,6 +123,13 @@ module dispatch
   assign read_bank = packet[0];
   assign read_row = {packet[PACKET_BITS-1:1], read_beat};
   assign issue = read_valid & read_grant;
+
+  // A header stops counting against the ingress fill limit when the read of
+  // its beat 2 issues. The ingress can then start a new header in the next
+  // cycle, and its writes reach the header buffer in the four cycles after
+  // this header's last read, while the next header is read from the other
+  // bank. A full buffer therefore drains and refills without a refused read.
+  assign release_header = issue & read_beat == 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

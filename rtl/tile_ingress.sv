@@ -21,8 +21,8 @@ module tile_ingress
   input  logic                   s_axis_tlast,
   output logic                   s_axis_tready,
 
-  // header left the queue for a cluster
-  input  logic                   dispatch_start,
+  // dispatch has issued the read of a header's beat 2
+  input  logic                   release_header,
 
   // frame register
   output logic                   frame_valid,
@@ -144,7 +144,8 @@ module tile_ingress
   logic                   short_end;
 
   // A new header starts only while fewer than MAX_WAITING headers are framed
-  // and not yet dispatched, which holds the descriptor queue to that depth.
+  // and not yet released by dispatch, which holds the descriptor queue to that
+  // depth.
   assign accept = dropping | beat_count != 2'd0 | waiting < WAIT_BITS'(MAX_WAITING);
   assign take = head_valid & ~padding & accept;
   assign emit = padding | (take & ~dropping);
@@ -190,12 +191,12 @@ module tile_ingress
     end
   end
 
-  // headers framed and not yet dispatched
+  // headers framed and not yet released by dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= '0;
     end else begin
-      waiting <= waiting + WAIT_BITS'(header_start) - WAIT_BITS'(dispatch_start);
+      waiting <= waiting + WAIT_BITS'(header_start) - WAIT_BITS'(release_header);
     end
   end
 
