@@ -109,8 +109,10 @@ Plan findings
        out of u_cluster2 by 0.2 ps. The third pass's views still carried the
        SDC's driving cell on the clock port, which ``set_drive 0`` had not
        taken away, in every arc; the views are now written without it
-       (tile_views_trials), and no tile has yet been built on such views.
-       Open in signoff/pending (flat_timing).
+       (tile_views_trials). The sixth pass's tile, the first built on such
+       views (tile_route_pass6), read flat hold +3.1 ps and setup +2.8 ps.
+       Closed by run on the layouts of the RTL before cf16c50; the check
+       runs again on every rebuild.
    * - R10
      - Stacking the flow table (166.6 um) and a header SRAM (84 um) needs
        250.6 um in a 242 um die.

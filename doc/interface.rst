@@ -49,10 +49,11 @@ Core reset alone
   gets its last beat.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low from at most 5 ``clk``
   cycles after ``rst_n`` falls until the flow-table sweep ends.
-* When the reset ends the flow table is swept: all 2048 entries are written
-  invalid, one per cycle. The sweep takes 2048 ``clk`` cycles. Ingress and
+* When the reset ends the flow table is swept: all 2048 entries are written to
+  zero (invalid), one per cycle. The sweep takes 2048 ``clk`` cycles. Ingress and
   flow-table configuration accesses wait for it. ``STATUS.ready`` rises when it
-  ends.
+  ends, 2,054 or 2,055 ``clk`` cycles after ``rst_n`` rises (depending on where
+  the rise falls against the clock), and ``s_axis_tready`` one cycle later.
 * Cluster SRAM contents are kept, but a write in flight can be lost. Header
   buffer contents are meaningless after the reset and are never read before
   being written again.
@@ -70,7 +71,9 @@ APB reset alone
 
 * ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is zero while
   the APB logic is in reset. An access that the master starts during the reset
-  waits and completes once the reset has ended.
+  waits and completes once the reset has ended. An access that the master holds
+  through the reset is taken again once the reset has ended and completes with
+  its own data, so a write may be performed twice.
 * ``SCRATCH`` returns to zero.
 * The core domain keeps running and traffic is not disturbed. A core-side access
   that was forwarded when the reset came is withdrawn. A withdrawn write is
@@ -104,8 +107,12 @@ Port                 Dir    Bits  Description
 A beat transfers when ``s_axis_tvalid`` and ``s_axis_tready`` are both high on
 a rising edge of ``clk``. Byte ``8k+j`` of beat ``k`` of a header is byte
 ``32k+j`` of the header. The tile accepts one beat per cycle and holds
-``s_axis_tready`` high as long as it has room. It lowers ``s_axis_tready`` when
-16 headers wait in the header buffer for dispatch.
+``s_axis_tready`` high as long as it has room. A header waits in the header
+buffer from its beat 0 until dispatch has read its beat 2. While 16 headers
+wait, framing starts no new header and holds its first two beats, and the tile
+lowers ``s_axis_tready``, so ``s_axis_tready`` can fall inside a header. Once
+the egress is open the tile drains a full header buffer at line rate, or at one
+header every L/4 cycles where the slots are longer.
 
 Framing counts beats from the first beat after reset or after a ``tlast``.
 
@@ -114,8 +121,9 @@ Input                         Header passed on
 ============================  =================================================
 ``tlast`` on beat 3           The four beats, well formed
 ``tlast`` on beat 0, 1 or 2   The beats received, then zero beats up to beat 3,
-                              marked malformed. The tile pads while
-                              ``s_axis_tready`` is low.
+                              marked malformed. The tile pads one beat per
+                              cycle and may lower ``s_axis_tready`` while it
+                              does.
 no ``tlast`` on beat 3        The four beats, marked malformed. Further beats are
                               dropped up to and including the next ``tlast``.
 ============================  =================================================
@@ -150,7 +158,8 @@ Bits     Field
 13       Miss: the flow table had no valid entry with this tag
 14       Malformed: the header was padded or cut by framing
 15       Error: the cluster suppressed a memory access in this slot
-31:16    Result register of the slot's metadata PE in step L-1
+31:16    The metadata PE's result register as it stands during step
+         L-1 (the result of step L-2)
 =======  ==========================================================
 
 APB
@@ -170,12 +179,13 @@ Port              Dir    Bits  Description
 ================  =====  ====  =============================================
 
 The slave follows APB3. An access completes in the cycle in which ``psel``,
-``penable`` and ``pready`` are high. APB-domain registers answer with one wait
-state. A core-side access crosses into ``clk`` by a four-phase request and
-acknowledge handshake, with address and data held stable while the request is
-high. It completes within 24 ``apb_clk`` cycles of its setup phase in normal
-operation, or after the flow-table sweep if it reaches the table during one.
-Only one access is outstanding at a time.
+``penable`` and ``pready`` are high. APB-domain registers, unmapped addresses
+and reads of ``BROADCAST`` answer with one wait state. A core-side access
+crosses into ``clk`` by a four-phase request and acknowledge handshake, with
+address and data held stable while the request is high. It completes within 24
+``apb_clk`` cycles of its setup phase in normal operation, or after the
+flow-table sweep if it reaches the table during one. Only one access is
+outstanding at a time.
 
 Address map
 ~~~~~~~~~~~
@@ -197,10 +207,11 @@ Byte address       Name         Access  Description
 0xC000 to 0xDFFF   BROADCAST    WO      A write goes to all four clusters alike
 =================  ===========  ======  ==============================================
 
-Counters are 32 bits and wrap. A write to a read-only register is ignored and
-completes without error. An access to any other address, a read of
-``BROADCAST``, or a core-side access during a core reset completes with
-``apb_pslverr`` set, has no effect and reads zero.
+Counters are 32 bits and wrap. They count a header together, two ``clk`` cycles
+after framing passes its beat 3 (received or padded). A write to a read-only
+register is ignored and completes without error. An access to any other
+address, a read of ``BROADCAST``, or a core-side access during a core reset
+completes with ``apb_pslverr`` set, has no effect and reads zero.
 
 A flow-table write stores ``{FT_STAGE[6:0], pwdata}`` into the entry in one
 SRAM write. A flow-table read returns entry bits 31:0 and loads bits 38:32 into
@@ -213,11 +224,12 @@ acknowledged it.
 Flow table and hash
 -------------------
 
-The hash is the CRC-32 of IEEE 802.3 (reflected, polynomial 0xEDB88320,
-initial value 0xFFFFFFFF, final complement) over 13 header bytes in this order:
+The hash is the CRC-32 of IEEE 802.3 (reflected, polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final complement) over 13 bytes of the header as framing
+passes it on, so padded bytes count as zero. The bytes are taken in this order:
 byte 23 (IPv4 protocol), then bytes 26 to 37 (source and destination address,
-source and destination port). For example, the bytes 0x00 to 0x0C in that
-order give 0xE6FE46B8. The table index is CRC bits 10:0 and the tag is CRC bits
+source and destination port). For example, the bytes 0x00 to 0x0C in that order
+give 0xE6FE46B8. The table index is CRC bits 10:0 and the tag is CRC bits
 31:16.
 
 Flow-table entry (39 bits):
@@ -235,12 +247,14 @@ Bits     Field
 A lookup hits when the entry is valid and its tag equals the header's tag. A
 miss gives context 0, flow-state row 0, action code 0 and sets the miss flag.
 
-Each header makes one lookup, in the cycle after its beat 1 has been hashed.
-Lookups have priority over configuration, and come at most once every four
-cycles, so a configuration access waits at most one cycle. A lookup reads the
-table as it stands in its cycle. A packet whose lookup comes after a table write
-has completed on APB sees the new entry. For a packet whose lookup overlaps the
-APB transfer of a write to its entry, the order is free.
+Each header makes one lookup. It reads the table three cycles after its beat 1
+is on the pins. If the ingress holds beat 1 because 16 headers wait, the lookup
+reads the table two cycles after ``s_axis_tready`` is high again. Lookups have
+priority over configuration, and come at most once every four cycles, so a
+configuration access waits at most one cycle. A lookup reads the table as it
+stands in its cycle. A packet whose lookup comes after a table write has
+completed on APB sees the new entry. For a packet whose lookup overlaps the APB
+transfer of a write to its entry, the order is free.
 
 Header buffer and dispatch
 --------------------------
@@ -353,8 +367,10 @@ and all other addresses, read zero and ignore writes.
 
 A flow-state write of half 0 goes into a staging register and answers at once.
 A write of half 1 writes the whole row ``{cfg_wdata, staging}`` in one SRAM
-access. Software writes half 0 first. A read of either half makes one SRAM read
-and returns that half.
+access. The cluster has one staging register, shared by its four memory PEs, so
+software writes a row's half 0 and then its half 1 with no other half-0 write
+to the cluster between them. A read of either half makes one SRAM read and
+returns that half.
 
 Configuration writes to context, switch and slot registers take effect for
 slots that start after the write's response. A slot that is running keeps the
@@ -386,6 +402,8 @@ Bits     Field
 18:15    First halfword index, 0 to 15
 24:19    Start step of the rewrite (mode 4)
 =======  ======================================================
+
+Modes 5 to 7 and counts above 16 are reserved and must not be written.
 
 Slot control word:
 
@@ -504,7 +522,8 @@ The memory PE has a 64-bit word buffer W.
   stream of the same indices from the rewrite step, both on W. It is meant for
   halfwords of one row, for example a TTL decrement or a counter increment, and
   then makes two SRAM accesses. If both streams need an access in the same
-  step, the read goes ahead and the rewrite's access is suppressed.
+  step, the read goes ahead and the rewrite's step is suppressed (below), so
+  W does not take A in that step and no row is written.
 
 W's new value in a step starts from the row read in the step before, if there
 was one, else from W, and then takes the step's written halfword. A row write
