@@ -440,9 +440,35 @@
     apb_write(16'h0004, $urandom);
   endtask
 
-  // The APB reset falls while a flow-state write of half 1 is in flight, and
-  // the next read is set up on the first apb_clk edge after the fall. It must
+  // The read set up on the first apb_clk edge after an APB reset falls must
   // wait for the APB logic to leave reset and return its own register.
+  task automatic read_after_fall(input logic [15:0] address, input logic [31:0] expected, input string key, input string cut);
+    logic [31:0] rdata;
+    bit err;
+    int cls;
+    int started;
+    bit setup_low;
+    started = apb_started;
+    fork
+      apb_xfer(1'b0, address, '0, rdata, err, cls);
+      begin
+        wait (apb_started != started);
+        setup_low = !apb_rst_n;
+      end
+    join
+    if (!setup_low)
+      report_error("the read meant for the APB reset was set up after apb_rst_n rose");
+    if (since_apb_rise < 3)
+      report_limited({key, "_early"}, $sformatf("read of %h set up during the APB reset completed %0d apb_clk edges after apb_rst_n rose, while the APB logic is still in reset (prdata %h pslverr %b)",
+                                               address, since_apb_rise, rdata, err));
+    if (err || rdata != expected)
+      report_limited({key, "_data"}, $sformatf("read of %h set up during the APB reset returned %h with pslverr %b; the register holds %h (%s)",
+                                              address, rdata, err, expected, cut));
+    wait_core_calm();
+  endtask
+
+  // The APB reset falls while a flow-state write of half 1 is in flight, and
+  // the next read is set up on the first apb_clk edge after the fall.
   task automatic read_set_up_in_reset(input int index, input int k, input real offset_ns);
     logic [31:0] rdata;
     bit err;
@@ -452,7 +478,6 @@
     int m;
     int row;
     int target;
-    bit setup_low;
     logic [63:0] value;
     logic [15:0] address;
     logic [31:0] expected;
@@ -489,29 +514,66 @@
     fs_row_known[cluster][m][row] = 1'b0;
 
     // a cut write ends its own transfer on the first edge after the fall, so the read starts there
+    read_after_fall(address, expected, "reset_read", $sformatf("write cut %0d cycles + %0.1f ns after its setup", k, offset_ns));
+  endtask
+
+  // The APB reset falls in the access phase of a one-wait-state read of ID,
+  // SCRATCH, an unmapped address or BROADCAST. The read after the fall is of a
+  // slot-control register or of SCRATCH, which the reset clears, so it never
+  // holds what the cut read would have returned.
+  task automatic read_after_local_cut(input int index, input int k, input real offset_ns);
+    logic [31:0] rdata;
+    bit err;
+    int cls;
+    int started;
+    int target;
+    logic [15:0] cut_address;
+    logic [15:0] address;
+    logic [31:0] expected;
+    case ((index + index / 2) % 4)
+      0: cut_address = 16'h0000;
+      1: cut_address = 16'h0004;
+      2: cut_address = 16'(32'hE000 + 4 * index);
+      default: cut_address = broadcast_address(index);
+    endcase
+    target = index % 4;
+    if (index % 5 == 2) begin
+      address = 16'h0004;
+      expected = 32'h0;
+    end else begin
+      address = cluster_address(target, 222);
+      expected = ctx_shadow[target][222];
+    end
+
+    apb_write(16'h0004, $urandom | 32'h8000_0000);
     started = apb_started;
     fork
-      apb_xfer(1'b0, address, '0, rdata, err, cls);
+      apb_xfer(1'b0, cut_address, '0, rdata, err, cls);
       begin
         wait (apb_started != started);
-        setup_low = !apb_rst_n;
+        repeat (k) @(posedge apb_clk);
+        #(offset_ns);
+        apb_rst_n = 1'b0;
+        fork
+          begin
+            #(APB_RESET_MIN_NS);
+            apb_rst_n = 1'b1;
+          end
+        join_none
       end
     join
-    if (!setup_low)
-      report_error("the read meant for the APB reset was set up after apb_rst_n rose");
-    if (since_apb_rise < 3)
-      report_limited("reset_read_early", $sformatf("read of %h set up during the APB reset completed %0d apb_clk edges after apb_rst_n rose, while the APB logic is still in reset (prdata %h pslverr %b)",
-                                                   address, since_apb_rise, rdata, err));
-    if (err || rdata != expected)
-      report_limited("reset_read_data", $sformatf("read of %h set up during the APB reset returned %h with pslverr %b; the register holds %h (write cut %0d cycles + %0.1f ns after its setup)",
-                                                  address, rdata, err, expected, k, offset_ns));
-    wait_core_calm();
+    if (cls != CLS_ABORT)
+      report_error($sformatf("read of %h completed before the APB reset meant to cut it", cut_address));
+
+    read_after_fall(address, expected, "local_cut",
+                    $sformatf("read of %h cut %0d cycles + %0.1f ns after its setup", cut_address, k, offset_ns));
   endtask
 
   // Without traffic a flow-state write is served at once, so the falls step
   // across its whole wait for the acknowledge: 2 to 6 cycles after the setup
   // and six offsets within each cycle.
   localparam int RESET_READS = 30;
+  localparam int LOCAL_CUTS = 10;
 
   task automatic reads_set_up_in_reset();
     for (int c = 0; c < 4; c++)
@@ -519,6 +581,15 @@
     for (int i = 0; i < RESET_READS; i++)
       read_set_up_in_reset(i, 2 + i % 5, 0.25 + 1.5 * (i / 5) + $urandom_range(0, 14) / 10.0);
     $display("BENCH apb_reset: %0d reads set up during an APB reset that cut a flow-state write", RESET_READS);
+
+    // The slave takes an APB-domain access on the edge that ends the setup
+    // phase and answers on the next one, so falls one cycle after the setup
+    // find it waiting for penable and falls two cycles after find pready high.
+    // Offsets start after the skew, because the master raises penable one skew
+    // after the edge.
+    for (int i = 0; i < LOCAL_CUTS; i++)
+      read_after_local_cut(i, 1 + i % 2, 1.25 + 2.0 * (i / 2) + $urandom_range(0, 6) / 10.0);
+    $display("BENCH apb_reset: %0d reads set up during an APB reset that cut an APB-domain read", LOCAL_CUTS);
   endtask
 
   task automatic test_apb_reset();
