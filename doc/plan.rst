@@ -269,9 +269,13 @@ first full pass to GDS at both levels called for no RTL change, only flow and
 constraint fixes. The budget run, the test of review finding R3, then stayed
 open through the sixth pass at 7.19 cycles per header, and its fix (review
 finding F11: the two-header outbox and the fixed slot start and offer times)
-changed the cluster's RTL at commit cf16c50. The RTL is frozen again as of
-that commit, and both levels are rebuilt from it; every later change to the
-RTL goes through the ECO process with its own sign-off configuration.
+changed the cluster's RTL at commit cf16c50. Three defects at the tile's
+ports (line rate after a full header buffer, APB completions around either
+reset) changed the tile's RTL at commit 25742db, before any layout of cf16c50
+had been signed off, so both levels are rebuilt from the RTL of 25742db
+rather than changed by ECO. The cluster's RTL is that of cf16c50. The RTL is
+frozen as of 25742db; every later change to it goes through the ECO process
+with its own sign-off configuration.
 
 The outlines follow from the starting utilization targets. At commit cf16c50
 the cluster's core holds its synthesized cells (5,680 um2, ABC's buffers

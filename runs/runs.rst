@@ -249,4 +249,44 @@ abstract are estimates.
      - cluster 0 after three extra rounds
      - cluster router 24,669 to 0 in 1 h 51 min (5,183, 4,489 and 193 after rounds 1 to 3)
      - cluster 45,160 cells placed, 54.1%, six chains of at most 1,535 flops; 30 slew misses routed before the ECO
-     - README (State)
+     - signoff_pass7_pass8.rst
+   * - signoff_pass8
+     - both levels, make signoff on a clean clone of 6b21995 in a new build area; flow 6 threads, detailed routing 14; CI on another clean clone beside it
+     - cluster: synthesis to detailed routing (figures as signoff_pass7), then the routing ECO, stopped once on DRT-1231 and running again when the session ended; tile not started; CI passed in 3,893 s
+     - as signoff_pass7
+     - as signoff_pass7
+     - as signoff_pass7
+     - as signoff_pass7
+     - cluster router 24,669 to 0 in 1 h 17 min; ECO router 1,759, 1,509, 1,491 after three rounds of its second start
+     - as signoff_pass7
+     - signoff_pass7_pass8.rst
+   * - bench_port_defects
+     - cgra_tile RTL, tests at 627bbc6 on the RTL before and after the fix of 25742db (line rate after a full header buffer, APB completions around each reset)
+     - testbench (signoff bench, both clones)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stalls 7.766 to 4.000 cycles per header after an egress hold, 7.739 to 6.000 at L = 24; apb_reset 6 of 30 reads wrong to none; core_reset 7 and 8 reads without pslverr reading zero to none; twelve runs 45.1 s under load
+     - bench_port_defects.rst
+   * - ci_port_fixes
+     - both levels, CI (.ci/run, empty environment) on clean clones of 035e0c1 and f2f81e4, beside the rebuild at nice 19
+     - cases-check, coverage, mutants and make check (both levels placed, the tile on early views); passed in 3,904 s and 3,645 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - at f2f81e4: tile coverage 100% of 947 lines and 382 branches, mutants 27 of 30 and 20 of 20; cluster 100% of 449 and 178, 29 of 30 and 20 of 20; twelve runs 39.4 s; tile placed at 51.7% of its own area, cluster 54.1%
+     - this table
+   * - signoff_pass9
+     - both levels, RTL of 25742db, steps of make signoff one by one in one clone (cluster at 6b21995 with 32700a5's ECO edits, sign-off and tile at f2f81e4); flow 6 threads, detailed routing 14
+     - cluster: GDS, audit, views, sign-off started; tile: synthesis and placement when the session ended
+     - cluster +27.43 after the ECO (flow's session)
+     - cluster 0
+     - cluster -0.72 before the ECO, +3.42 after (254 hold buffers)
+     - cluster 0
+     - cluster router 24,669 to 0 in 2 h 19 min; ECO 1,759 to 0 in 1 h 31 min, first attempt
+     - cluster 51,935 leaf instances, 0 outside the approved list; no verdict
+     - signoff_pass9.rst

@@ -19,36 +19,37 @@ floorplan, clocking, derived sizes and the outline is
 
 ## State
 
-The RTL changed after the sixth pass, at commit cf16c50, for the budget run,
-which had stayed at 7.19 cycles per header (review finding F11, record
-runs/bench_budget_fixed_latency.rst): the cluster's outbox holds two headers,
-a slot starts no earlier than 27 cycles after its header's beat 0, and a
-finished packet is offered no earlier than 23 cycles after its last step, so
-that at line rate every packet has the same latency whatever steps the
-programs hold. On the RTL of that commit the bench passes all twelve runs
-(budget and workload 4.00 cycles per header, 36.3 s for the twelve runs),
-the tile's coverage is 100% of lines and branches, and the tile's mutants
-and the cluster's checks run again with the budget run in both lists
-(figures in the table). The same commit sets the clocks' setup uncertainty
-beside the hold uncertainty at the SRAM and `*_pin` clock pins in the SDC's
-flow branch (F18), so the tile's routing ECO no longer sets it, and
-signoff/pending is empty.
+The RTL is frozen as of commit 25742db (doc/plan.rst, Outline and RTL
+freeze). That commit fixed three defects at the tile's ports, each with a
+bench test that failed on the RTL before it (commit 627bbc6, record
+runs/bench_port_defects.rst): the tile locked at 8 cycles per header once its
+header buffer had filled (now 4.00 after an egress hold, and L/4 at L = 20,
+21, 24 and 26), a read set up during an APB reset could complete at once
+with the answer of the access that the master had dropped, and a core reset
+could make a core-side read complete without an error and with zero data.
+The cluster's RTL is that of cf16c50, whose two-header outbox and fixed slot
+start and offer times brought the budget run from 7.19 to 4.00 cycles per
+header (review finding F11, record runs/bench_budget_fixed_latency.rst). CI
+(`.ci/run` on a clean clone of f2f81e4) passed in 3,645 s: all twelve bench
+runs pass at both levels, in 39.4 s together, with the figures of the table
+for coverage and mutants.
 
-Both levels are rebuilt from that commit by `make signoff` on a clean clone
-in a new build area (run signoff_pass7), started at 04:29 UTC on 2026-12-28
-and started again at commit d87c3d6 once the cluster's global route had
-ended, so that detailed routing takes 14 threads. The cluster's new floorplan
-is 134.352 x 129.060 um at 54% (doc/plan.rst, Outline and RTL freeze); it
-placed at 54.1% with six chains of at most 1,535 flops, read setup +10.5 ps
-and hold +1.9 ps after the tree and +11.3 and +4.0 ps at global route (988
-hold buffers there, no overflow after three extra rounds), and routed with no
-violation in 1 h 51 min (24,669, 5,183, 4,489 and 193 after the first four
-rounds). On the routed layout the routing ECO read setup +27.2 ps and hold
--0.7 ps (one endpoint) and 30 slew misses before its repair, and was adding
-254 hold buffers when these figures were written. The run had not ended, so
-**neither level is signed off on the current RTL**; the tile has not started.
-Every layout, timing, power and sign-off figure below is of the layouts built
-from the RTL before cf16c50, and the rows of the table say so.
+Both levels were being rebuilt from the RTL of 25742db in a new build area
+(run signoff_pass9, record runs/signoff_pass9.rst, whose steps ran one by
+one in one clone). The cluster is routed, filled and written to GDS with its
+views: the routing ECO passed at its first attempt, with setup +27.43 ps and
+hold +3.42 ps in its own session after 254 hold buffers, and the final
+netlist holds 51,935 leaf instances, none outside the approved list. Its
+sign-off and the tile's build were still running when the session ended, so
+**neither level is signed off on the current RTL**, and our own checks of the
+final layouts have not run on it. `make signoff` takes longer than a working
+session on this machine (the cluster alone took about 5 h 30 min to GDS here,
+with other runs beside it). Two earlier rebuilds of cf16c50 were cut off in
+the cluster's routing ECO when their sessions ended (record
+runs/signoff_pass7_pass8.rst).
+
+Every layout, timing, power and sign-off figure below marked "previous RTL"
+is of the layouts built from the RTL before cf16c50.
 
 ### Layouts of the RTL before cf16c50
 
@@ -125,8 +126,9 @@ cf16c50, which the rebuild replaces.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 (RTL at cf16c50) | bench `workload` |
-| Throughput, full SRAM budget early and late | 4.0 cycles per header | 4.00 (RTL at cf16c50; 7.19 before) | bench `budget`, bench_budget_fixed_latency |
+| Throughput, sustained workload | 4.0 cycles per header (212.5 Mpps) | 4.00 (RTL at 25742db) | bench `workload`, CI on f2f81e4 |
+| Throughput, full SRAM budget early and late | 4.0 cycles per header | 4.00 (RTL at 25742db; 7.19 before cf16c50) | bench `budget`, bench_budget_fixed_latency |
+| Throughput after a full header buffer, and with longer slots | 4.0 cycles per header; L/4 at L = 24 (plan, Sizing) | 4.000 after an egress hold; 5.000, 5.250, 6.000, 6.500 at L = 20, 21, 24, 26 (RTL at 25742db; 7.7 before) | bench `stalls`, bench_port_defects |
 | Core clock, cluster | 850 MHz at SS with OCV, hold at FF | previous RTL: setup +46.3 ps, hold +3.1 ps | signoff_pass4, sign-off |
 | Core clock, tile | 850 MHz at SS with OCV, hold at FF | previous RTL: setup +4.7 ps (m_axis_tready into u_egress), hold +4.0 ps; output setup +8.3 ps (u_cluster2/scan_out[1] to scan_out[20]) | tile_route_pass6, sign-off |
 | Compute PEs per cluster | 8 to 12, nearest 25,000 cells | 8 (46,137 cells at synthesis at cf16c50; before it 43,552, and 48,092 routed) | cluster_n8_place, bench_budget_fixed_latency, signoff_pass4 |
@@ -141,12 +143,12 @@ cf16c50, which the rebuild replaces.
 | Port-register skew | within 58.8 ps of the mean at every corner | previous RTL: pass at both levels (cluster 42.2 ps, signoff_pass4; tile 15.6 ps, tile_route_pass6) | sign-off |
 | Slew | 320 ps | previous RTL: passes at both levels (cluster signoff_pass4; tile tile_route_pass6, worst 299.2 ps at SS); clock pins at most 60 ps at TT: tile 42.1 ps (tile_route_pass6) | sign-off |
 | IR drop | 0.8% cluster, 2.2% top, 3% together | previous RTL: 0.202% cluster (signoff_pass4); 1.65% tile on VDD, 1.45% on VSS (tile_route_pass6) | sign-off |
-| Coverage | 90% of lines and branches | tile 100% of 941 lines and 378 branches, cluster 100% of 449 and 178 (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 20 of 20, two survivors that the tile's ports cannot show (Open items); cluster 29 of 30 and 20 of 20, one survivor listed and one set aside by rule (RTL at cf16c50) | sign-off, bench_budget_fixed_latency |
+| Coverage | 90% of lines and branches | tile 100% of 947 lines and 382 branches, cluster 100% of 449 and 178 (RTL at 25742db) | sign-off, CI on f2f81e4 |
+| Mutants | 26 of 30, 14 of 20 | tile 27 of 30 and 20 of 20, three survivors that the tile's ports cannot show (Open items); cluster 29 of 30 and 20 of 20, one survivor listed and one set aside by rule (RTL at 25742db) | sign-off, CI on f2f81e4 |
 | Scan shift, every chain | flush and random patterns through the final netlists | previous RTL: pass: 6 chains in the cluster (signoff_pass4), 31 at the tile (tile_route_pass6), at most 1,348 flops | scripts/scan_shift.py |
 | Four-state reset | no control output unknown after reset | previous RTL: pass: both levels, netlist and RTL (tile_route_pass6) | scripts/reset_x.py |
 | Flat timing across the hierarchy | setup at SS, hold at FF | previous RTL: setup +2.8 ps (u_cluster2 to scan_out[20], func mode), hold +3.1 ps; across the cluster edges setup +328.2 ps, hold +20.1 ps | scripts/flat_timing.py, tile_route_pass6 |
-| Sign-off | SIGNOFF PASS at both levels | not yet run on the RTL of cf16c50 (rebuild under way); previous RTL: cluster SIGNOFF PASS (signoff_pass4), tile SIGNOFF OPEN (tile_route_pass6), open only on the budget run's checks | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | not yet reached on the RTL of 25742db (signoff_pass9: cluster to GDS, its sign-off started; tile in placement); previous RTL: cluster SIGNOFF PASS (signoff_pass4), tile SIGNOFF OPEN (tile_route_pass6), open only on the budget run's checks | `signoff run` |
 
 ## Use
 
@@ -177,16 +179,31 @@ requires it to reject.
 
 ## Open items
 
-signoff/pending is empty: on the RTL of cf16c50 every check that runs
+signoff/pending is empty: on the RTL of 25742db every check that runs
 without a layout passes (bench, coverage and mutants at both levels). What
-is open is the layout of that RTL. Both levels are being rebuilt from it by
-`make signoff` (State), and until that run ends neither level is signed off
-on the current RTL; the gate-level runs, the layout checks and our own
-checks of the final layouts are all still to run on it. Any miss that the
-rebuild shows goes into signoff/pending with its figure.
+is open is the layout of that RTL. The cluster is built to GDS in run
+signoff_pass9, whose sign-off had not reported when the session ended; the
+tile's build had only started. Neither level is signed off on the current
+RTL, and the gate-level runs, the layout checks and our own checks of the
+final layouts are still to run on it. Any miss that the rebuild shows goes
+into signoff/pending with its figure.
 
-The tile's mutants check passes its bars (28 of 30, 20 of 20 in control
-logic) with two survivors, both in the cluster and neither visible at the
+The bench's twelve runs take 39.4 s together in CI on f2f81e4, near the
+40 s above which the command notes that gatesim and mutants run slowly.
+
+The slave's abandon of a one-wait-state access whose psel falls is reached
+by the apb_reset runs, but no test can fail without it: the APB reset reaches
+the slave on the third edge after the fall, the edge on which the next
+access's penable is first seen (record bench_port_defects).
+
+The tile's mutants check passes its bars (27 of 30, 20 of 20 in control
+logic) with three survivors. One is in the tile: the upper SRAM of header
+buffer bank 0 with address bit 5 (packet bit 4) stuck at 1. Since 25742db a
+header's refill starts only after dispatch has read beat 2 of the header 16
+before it, and its writes reach the SRAM after that header's last read, so
+the headers in the buffer never span more than 16 packet numbers and that
+bit never tells two of them apart; no test can show the mutant (by reasoning,
+not proved). The other two are in the cluster and not visible at the
 tile's ports, so the bench, which may not reach inside the design, cannot
 catch them: a clock gate of one outbox slice register that a reset does not
 open (the slice is loaded again before a header that holds it is offered, so
