@@ -39,9 +39,15 @@ The final netlist holds 51,935 leaf instances of 190 cells, none outside the
 approved list (make cluster-final-audit). The views were written one corner
 a session; view_limits held 347 input pins of each Liberty view to 250 ps.
 
-Sign-off of the cluster had passed placement, size, structure and design
-when the session ended; the timing, layout and gate-level checks had not
-reported. Our own checks of the final cluster (SLVT share, utilization,
+Sign-off of the cluster (``make cluster-signoff SIGNOFF_RECORD=--record``,
+started 02:13 UTC) had, by 03:32 UTC, passed lock, placement, size,
+structure, design, lvs, equiv, electrical, parasitics, slack (36 of 36
+items), corners, crossings, grid, bench, coverage, macros, power,
+exceptions, constrained, clocks, sdc and rtl, with antenna, frozen and
+rebuilt not applicable. The remaining checks (among them mutants, gatesim,
+drc and ir) had not reported when the session ended, so there is no verdict
+and nothing was recorded in runs/signoff.csv; the slack figures were not
+read. Our own checks of the final cluster (SLVT share, utilization,
 scan shift, four-state reset) were not run.
 
 Tile

@@ -40,7 +40,9 @@ one in one clone). The cluster is routed, filled and written to GDS with its
 views: the routing ECO passed at its first attempt, with setup +27.43 ps and
 hold +3.42 ps in its own session after 254 hold buffers, and the final
 netlist holds 51,935 leaf instances, none outside the approved list. Its
-sign-off and the tile's build were still running when the session ended, so
+sign-off had passed 22 checks, timing and LVS among them, with the rest
+(mutants, gatesim, DRC and IR drop among them) still running, and the tile's
+build had only started, when the session ended, so
 **neither level is signed off on the current RTL**, and our own checks of the
 final layouts have not run on it. `make signoff` takes longer than a working
 session on this machine (the cluster alone took about 5 h 30 min to GDS here,
