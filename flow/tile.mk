@@ -100,7 +100,7 @@ tile-cts: tile-place
 tile-grt: tile-cts
 	python3 flow/common/stage_inputs.py $(TILE_WORK)/grt_inputs.sha $(TILE_RESULTS)/5_1_grt.odb \
 	  --file flow/common/global_route_pre.tcl --file flow/cgra_tile/global_route_pre.tcl \
-	  --file flow/cgra_tile/global_route_post.tcl --setting "$$(grep -E '^export (GRT_|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE)' flow/common.mk flow/cgra_tile/config.mk)"
+	  --file flow/cgra_tile/global_route_post.tcl --file flow/cgra_tile/kept_buffers.tcl --setting "$$(grep -E '^export (GRT_|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE)' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) grt
 
 # The routing ECO runs inside the fill step (PRE_FILLCELL_TCL), which the
@@ -112,7 +112,7 @@ tile-grt: tile-cts
 # (flow/cluster.mk).
 tile-final: tile-grt
 	python3 flow/common/stage_inputs.py $(TILE_WORK)/eco_inputs.sha $(TILE_RESULTS)/5_3_fillcell.odb \
-	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --file flow/cgra_tile/eco_timing.tcl \
+	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --file flow/cgra_tile/eco_timing.tcl --file flow/cgra_tile/kept_buffers.tcl \
 	  --setting "$$(grep -E '^export ECO_' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) $(CURDIR)/$(TILE_OBJECTS)/klayout_tech.lef
 	$(TILE_ORFS) do-klayout RESULTS_DIR=$(realpath $(TILE_RESULTS))

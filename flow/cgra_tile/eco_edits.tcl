@@ -138,3 +138,6 @@ puts "eco_edits: $trimmed clock chain buffers taken out"
 # The step's timing brought to sign-off's where the flow's SDC branch and the
 # session's two corners make them differ (eco_timing.tcl)
 source [file join [file dirname [info script]] eco_timing.tcl]
+
+# The ECO's slew repair may buffer the wires into the kept scan-input buffers
+source [file join [file dirname [info script]] kept_buffers.tcl]

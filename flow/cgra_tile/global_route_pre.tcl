@@ -3,6 +3,9 @@
 
 source [file normalize $::env(TILE_DIR)/../common/global_route_pre.tcl]
 
+# Slew repair may buffer the wires into the kept scan-input buffers
+source [file join $::env(TILE_DIR) kept_buffers.tcl]
+
 # Layer adjustments (GRT_LAYER_ADJUSTMENTS, pairs of layer and fraction),
 # over the platform's flat 25% that the floorplan set. The tile places
 # without routability rounds, so the placer does not read them.
