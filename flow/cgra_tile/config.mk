@@ -124,3 +124,10 @@ export ECO_GATE_TARGET_PS = 15
 # driver lies more than 120 um from its load (eco_timing.tcl).
 export ECO_SCAN_OUT_MARGIN_PS = 15
 export ECO_SCAN_OUT_SPLIT_UM = 120
+# One round at the tile. In signoff_pass9 the second round's setup repair
+# stopped with RSZ-0074 (no global route to 33 of the 34 pins of
+# u_egress/net7492, a net that the first round had not touched), after the
+# first round had left no router marker, hold +0.49 ps and the scan input
+# paths that the step times tighter than sign-off (u_cluster2/scan_in[2] at
+# -21.4 ps). Sign-off and our flat timing judge the one round's result.
+export ECO_ROUNDS = 1
