@@ -113,6 +113,7 @@ tile-grt: tile-cts
 tile-final: tile-grt
 	python3 flow/common/stage_inputs.py $(TILE_WORK)/eco_inputs.sha $(TILE_RESULTS)/5_3_fillcell.odb \
 	  --file flow/common/route_eco.tcl --file flow/cgra_tile/eco_edits.tcl --file flow/cgra_tile/eco_timing.tcl --file flow/cgra_tile/kept_buffers.tcl \
+	  --file flow/cgra_tile/fill_pre.tcl --file flow/cgra_tile/hold_trim.tcl \
 	  --setting "$$(grep -E '^export ECO_' flow/common.mk flow/cgra_tile/config.mk)"
 	$(TILE_ORFS) $(CURDIR)/$(TILE_OBJECTS)/klayout_tech.lef
 	$(TILE_ORFS) do-klayout RESULTS_DIR=$(realpath $(TILE_RESULTS))

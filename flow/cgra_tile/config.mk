@@ -131,3 +131,12 @@ export ECO_SCAN_OUT_SPLIT_UM = 120
 # paths that the step times tighter than sign-off (u_cluster2/scan_in[2] at
 # -21.4 ps). Sign-off and our flat timing judge the one round's result.
 export ECO_ROUNDS = 1
+# After that round, the hold buffers on the worst path of each endpoint
+# with less than 10 ps of setup slack on the extracted layout go to the
+# smallest hold cell that keeps ECO_HOLD_MARGIN of hold (hold_trim.tcl, run
+# from fill_pre.tcl). In signoff_pass9 sign-off read setup 10.3 ps short on
+# u_egress/m_axis_tdata[215] behind an HB4xp67 with 43 ps of hold in hand;
+# this step's timing read the same endpoint 2.4 ps less short, so the limit
+# takes in endpoints that pass here by a few ps.
+export PRE_FILLCELL_TCL = $(TILE_DIR)/fill_pre.tcl
+export ECO_TRIM_SETUP_PS = 10
