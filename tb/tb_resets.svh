@@ -22,9 +22,16 @@
     return core_edge_time.size() == 0 ? -1.0e6 : core_edge_time[core_edge_time.size() - 1];
   endfunction
 
+  // As in apb_idle, the inputs change a little after an edge, never on it.
   task automatic wait_core_calm();
-    while (!rst_n || !apb_rst_n || $realtime - last_core_edge() < 60.0 || apb_logic_resetting($realtime))
+    bit waited;
+    waited = 1'b0;
+    while (!rst_n || !apb_rst_n || $realtime - last_core_edge() < 60.0 || apb_logic_resetting($realtime)) begin
       @(posedge apb_clk);
+      waited = 1'b1;
+    end
+    if (waited)
+      #(APB_SKEW_NS);
     apb_edge_mark = $realtime;
   endtask
 
