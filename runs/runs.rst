@@ -281,12 +281,12 @@ abstract are estimates.
      - at f2f81e4: tile coverage 100% of 947 lines and 382 branches, mutants 27 of 30 and 20 of 20; cluster 100% of 449 and 178, 29 of 30 and 20 of 20; twelve runs 39.4 s; tile placed at 51.7% of its own area, cluster 54.1%
      - this table
    * - signoff_pass9
-     - both levels, RTL of 25742db, steps of make signoff one by one in one clone (cluster at 6b21995 with 32700a5's ECO edits, sign-off and tile at f2f81e4); flow 6 threads, detailed routing 14
-     - cluster: GDS, audit, views, sign-off started; tile: synthesis and placement when the session ended
-     - cluster +27.43 after the ECO (flow's session)
-     - cluster 0
-     - cluster -0.72 before the ECO, +3.42 after (254 hold buffers)
-     - cluster 0
-     - cluster router 24,669 to 0 in 2 h 19 min; ECO 1,759 to 0 in 1 h 31 min, first attempt
-     - cluster 51,935 leaf instances, 0 outside the approved list; no verdict
+     - both levels, RTL of 25742db, steps of make signoff one by one in one clone over three sessions (cluster at 6b21995 with 32700a5's ECO edits; tile global route at 826f313, routing ECO at 8ee8fe1 and with the hold trim at 91ded0c; last sign-offs on the bench of 2d4bbb4); flow 6 threads, detailed routing 14
+     - both levels to GDS and sign-off; our own checks of both final layouts
+     - cluster +45.1 (sign-off); tile +17.2 at the outputs, +18.5 inside (sign-off; -10.3 before the hold trim); flat +15.2
+     - 0 at both levels (tile -37.1 before the hold trim)
+     - cluster +3.4, tile +0.7 (sign-off); flat +0.7
+     - 0
+     - cluster router 24,669 to 0 in 2 h 19 min, ECO 1,759 to 0; tile router 12,903 to 0 in 1 h 01 min, ECO 682 to 0 after a DRT-1231 restart, trim 35 to 0; DRC clean at both levels
+     - cluster 51,935 leaf instances, 59.0% routed, SIGNOFF PASS; tile 34,841 leaf instances, 55.4% routed, SIGNOFF PASS
      - signoff_pass9.rst
